@@ -86,3 +86,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_decode_pixels_per_kcycle"
 min = 1000
+
+# outline: the rectangle that 62% utilization gives, 3528.80 x 1803.06 um, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max = 6365000
