@@ -487,8 +487,8 @@ Memories
 ================================  =====  =====================================
 macro                             count  use
 ================================  =====  =====================================
-RM_IHPSG13_2P_256x32_c2_bm_bist   4      rate buffer, 8,192 bits a slice
-RM_IHPSG13_1P_512x64_c2_bm_bist   16     line buffers, two stored pixels a word
+RM_IHPSG13_2P_256x32_c2_bm_bist   3      rate buffer, 8,192 bits a slice
+RM_IHPSG13_1P_512x64_c2_bm_bist   12     line buffers, two stored pixels a word
 ================================  =====  =====================================
 
 Every macro sits behind a wrapper that ties ``A_DLY`` (and ``B_DLY``) high,

@@ -103,5 +103,6 @@ check-floorplan, -case     pass; the case fails
 shift-ir                   153.5 mW; 1.00% (VDD) and 1.07% (VSS) against
                            1.13% functional, so the functional load is the
                            heavier
-shift-ir-case              SHIFT_IR_CASE
+shift-ir-case              the script refused the shift workload at a limit of
+                           0.5%, as the case requires
 =========================  ==========================================================
