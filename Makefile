@@ -135,4 +135,6 @@ include mk/ci.mk
 include mk/model.mk
 include mk/scan.mk
 include mk/power.mk
+include mk/handoff.mk
+include mk/abstract.mk
 include tools/equivalence.mk

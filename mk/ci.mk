@@ -26,7 +26,7 @@ ci:
 	    check-floorplan check-floorplan-case equivalence-final scan-stitch-case
 
 # the whole sign-off, then the project's own checks on the same layout
-signoff: eco
+signoff: eco abstract-views
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) --no-print-directory signoff-own
 

@@ -83,5 +83,29 @@ from = ["gen_slice[*].u_slice.u_bist.bist_signature"]
 to = ["u_test.data_shift"]
 reason = "a signature stands still once its slice is done, which the TAP sees through the status synchronizer before it captures the signature"
 
+[[rebuilt]]
+committed = "views/hawkfish_dsc.lef"
+built = "build/handoff/hawkfish_dsc.lef"
+
+[[rebuilt]]
+committed = "views/hawkfish_dsc_func_slow.lib"
+built = "build/handoff/hawkfish_dsc_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/hawkfish_dsc_func_typ.lib"
+built = "build/handoff/hawkfish_dsc_func_typ.lib"
+
+[[rebuilt]]
+committed = "views/hawkfish_dsc_func_fast.lib"
+built = "build/handoff/hawkfish_dsc_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/hawkfish_dsc_shift_slow.lib"
+built = "build/handoff/hawkfish_dsc_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/hawkfish_dsc_shift_fast.lib"
+built = "build/handoff/hawkfish_dsc_shift_fast.lib"
+
 [decks]
 extra_rules = false

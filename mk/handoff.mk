@@ -1,0 +1,154 @@
+# hand-off views for the chip top
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LAYOUT ?= $(ECO_RESULTS)
+HANDOFF_ODB = $(HANDOFF_LAYOUT)/6_final.odb
+HANDOFF_THREADS = 4
+HANDOFF_MODES = func shift capture mbist
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+HANDOFF_SPEF_FILES = $(HANDOFF_CORNERS:%=$(HANDOFF)/spef/hawkfish_dsc_%.spef)
+HANDOFF_SDC_FILES = $(HANDOFF_MODES:%=$(HANDOFF)/sdc/hawkfish_dsc_%.sdc)
+HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+SRAM_GDS_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+HANDOFF_SESSION = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF_DIR=$(HANDOFF)/spef \
+    $(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit
+
+.PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-sdc handoff-sdc-check handoff-sdc-check-case
+
+handoff: abstract-views handoff-gds handoff-netlist handoff-spef handoff-sdc-check
+
+handoff-gds: $(HANDOFF)/hawkfish_dsc.gds
+handoff-netlist: $(HANDOFF)/hawkfish_dsc.v
+handoff-spef: $(HANDOFF_SPEF_FILES)
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+$(STAMPS)/handoff_gds: $(HANDOFF_LAYOUT)/6_final.gds FORCE
+	$(call update_stamp,$(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_LAYOUT)/6_final.def mk/handoff.mk,$(PYTHON_EXE) --version)
+
+$(STAMPS)/handoff_netlist: $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_ODB) FORCE
+	$(call update_stamp,$(HANDOFF_ODB) scripts/handoff/netlist.tcl tools/tools.mk,$(OPENROAD_EXE) -version)
+
+$(STAMPS)/handoff_spef: $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_ODB) FORCE
+	$(call update_stamp,$(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_RCX_RULES) scripts/handoff/parasitics.tcl,openroad -version)
+
+$(STAMPS)/handoff_sdc: $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_ODB) FORCE
+	$(call update_stamp,$(HANDOFF_ODB) scripts/handoff/load.tcl scripts/handoff/constraints.tcl $(SDC_FILES) \
+	    /opt/signoff/sdc.tcl tools/tools.mk,$(OPENROAD_EXE) -version)
+
+# Each SRAM must be placed in the merged GDS as often as in the layout, with the outline of the kit's
+# cell and shapes on every layer that the kit's cell uses. The merge reads both macros into one
+# library, so the cells that they share hold their shapes twice, and counts are compared as at least
+# the kit's.
+define HANDOFF_GDS_CHECK
+import sys
+import klayout.db as db
+
+
+def layer_counts(layout, cell):
+    counts = {}
+    for index in layout.layer_indexes():
+        count = sum(1 for _ in cell.begin_shapes_rec(index))
+        if count:
+            counts[str(layout.get_info(index))] = count
+    return counts
+
+
+merged = db.Layout()
+merged.read(sys.argv[1])
+top = merged.top_cell()
+failures = []
+if top.name != "hawkfish_dsc":
+    failures.append(f"the top cell is {top.name}")
+
+for argument in sys.argv[3:]:
+    name, expected = argument.split("=")
+    cell = merged.cell(name)
+    if cell is None:
+        failures.append(f"{name} is not in the GDS")
+        continue
+    kit = db.Layout()
+    kit.read(f"{sys.argv[2]}/{name}.gds")
+    reference = kit.cell(name)
+
+    placed = sum(1 for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    if placed != int(expected):
+        failures.append(f"{name} placed {placed} times in the GDS and {expected} in the layout")
+    if cell.bbox() != reference.bbox():
+        failures.append(f"{name} outline {cell.bbox()}, the kit's {reference.bbox()}")
+
+    found = layer_counts(merged, cell)
+    wanted = layer_counts(kit, reference)
+    for layer, count in sorted(wanted.items()):
+        if found.get(layer, 0) < count:
+            failures.append(f"{name} layer {layer}: {found.get(layer, 0)} shapes, the kit's cell {count}")
+    print(f"GDS {name}: placed {placed}, {sum(found.values())} shapes on {len(found)} layers, "
+          f"the kit's cell {sum(wanted.values())} on {len(wanted)}")
+
+for failure in failures:
+    print(f"GDS FAIL: {failure}")
+sys.exit(1 if failures else 0)
+endef
+export HANDOFF_GDS_CHECK
+
+$(HANDOFF)/hawkfish_dsc.gds: $(STAMPS)/handoff_gds
+	@mkdir -p $(HANDOFF)/logs
+	$(PYTHON_EXE) -c "$$HANDOFF_GDS_CHECK" $(HANDOFF_LAYOUT)/6_final.gds $(SRAM_GDS_DIR) \
+	    $(foreach macro,$(HANDOFF_MACROS),$(macro)=$$(grep -c " $(macro) " $(HANDOFF_LAYOUT)/6_final.def)) \
+	    2>&1 | tee $(HANDOFF)/logs/gds.log
+	cp $(HANDOFF_LAYOUT)/6_final.gds $@
+
+# layout netlist with physical cells and supplies, simulation netlist without them
+$(HANDOFF)/hawkfish_dsc.v $(HANDOFF)/hawkfish_dsc_sim.v &: $(STAMPS)/handoff_netlist
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_NETLIST=$(HANDOFF)/hawkfish_dsc.v HANDOFF_SIM_NETLIST=$(HANDOFF)/hawkfish_dsc_sim.v \
+	    $(HANDOFF_SESSION) scripts/handoff/netlist.tcl > $(HANDOFF)/logs/netlist.log 2>&1
+	@grep -h "^NETLIST" $(HANDOFF)/logs/netlist.log
+
+# The router's own extraction reads about 3% more capacitance than sign-off's does, so the hand-off
+# parasitics come from OpenROAD's extractor with the same rules and cut resistances as sign-off.
+$(HANDOFF_SPEF_FILES) &: $(STAMPS)/handoff_spef
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/spef
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_DEF=$(HANDOFF_LAYOUT)/6_final.def HANDOFF_SPEF_DIR=$(HANDOFF)/spef \
+	    RCX_RULES=$(HANDOFF_RCX_RULES) openroad -no_splash -threads $(HANDOFF_THREADS) -exit \
+	    scripts/handoff/parasitics.tcl > $(HANDOFF)/logs/spef.log 2>&1
+	@grep -h "^SPEF" $(HANDOFF)/logs/spef.log
+
+# Each mode is read as sign-off reads it, on the final database at the three corners, so that the port
+# budgets take the register nearest the mean clock arrival at every corner as their reference. The
+# slacks of that session are kept for the check.
+$(HANDOFF)/sdc/hawkfish_dsc_%.sdc $(HANDOFF)/logs/hawkfish_dsc_%.slacks: $(STAMPS)/handoff_sdc $(HANDOFF_SPEF_FILES)
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/sdc
+	HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF)/sdc/hawkfish_dsc_$*.sdc HANDOFF_SLACKS=$(HANDOFF)/logs/hawkfish_dsc_$*.slacks \
+	    $(HANDOFF_SESSION) scripts/handoff/constraints.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1
+	@grep -h "^SDC" $(HANDOFF)/logs/sdc_$*.log
+
+# A written file is read alone in a fresh session, which must give every slack of its mode within
+# 1 ps. A session that ends without its PASS line failed.
+handoff-sdc-check: $(HANDOFF_SDC_FILES)
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF)/logs/sdc_check_$$mode.log; \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/sdc/hawkfish_dsc_$$mode.sdc \
+	        HANDOFF_SLACKS=$(HANDOFF)/logs/hawkfish_dsc_$$mode.slacks \
+	        $(HANDOFF_SESSION) scripts/handoff/constraints_check.tcl > $$log 2>&1; \
+	    grep -h "^SDC_CHECK" $$log; \
+	    grep -q "^SDC_CHECK $$mode PASS" $$log || { echo "SDC check of $$mode failed, see $$log"; status=1; }; \
+	done; exit $$status
+
+# The written functional constraints without the bound on scan_in, which then meets the core clock
+# from tck and misses setup by far: the check must fail on it.
+HANDOFF_CASE = $(BUILD)/checks/handoff_sdc_case
+handoff-sdc-check-case: $(HANDOFF)/sdc/hawkfish_dsc_func.sdc $(HANDOFF)/logs/hawkfish_dsc_func.slacks
+	@mkdir -p $(HANDOFF_CASE)
+	@awk 'dropping { if ($$0 !~ /\\$$/) dropping = 0; next } \
+	    /^# scan_in reaches only the scan data pins/ { armed = 1; print; next } \
+	    armed && /^#/ { print; next } \
+	    armed && $$1 == "set_max_delay" { armed = 0; dropping = ($$0 ~ /\\$$/); next } \
+	    { armed = 0; print }' $< > $(HANDOFF_CASE)/hawkfish_dsc_func.sdc
+	@test $$(grep -c "^set_max_delay" $<) -eq $$(($$(grep -c "^set_max_delay" $(HANDOFF_CASE)/hawkfish_dsc_func.sdc) + 1)) || \
+	    { echo "the case lost no set_max_delay"; exit 1; }
+	@if HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_CASE)/hawkfish_dsc_func.sdc \
+	    HANDOFF_SLACKS=$(HANDOFF)/logs/hawkfish_dsc_func.slacks $(HANDOFF_SESSION) scripts/handoff/constraints_check.tcl \
+	    > $(HANDOFF_CASE)/check.log 2>&1; then echo "the SDC check passed constraints without the scan_in bound"; exit 1; fi
+	@grep -h "^SDC_CHECK func FAIL: slow setup worst" $(HANDOFF_CASE)/check.log || \
+	    { echo "the SDC check failed for another reason:"; tail -3 $(HANDOFF_CASE)/check.log; exit 1; }
+	@echo "the SDC check refused the functional constraints without the scan_in bound"
