@@ -39,8 +39,11 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 19   2026-12-24  3       sign-off               +0.135    0         +0.029     526       0      6.363      signoff_second.rst
 20   2026-12-24  3       sign-off, record only  n/a       n/a       n/a        n/a       n/a    6.363      signoff_second.rst
 21   2026-12-24  3       sign-off (PASS)        +0.135    0         +0.029     526       0      6.363      signoff_second.rst
+22   2026-12-24  3       sign-off (branch)      +0.156    0         +0.034     88        0      6.363      global_route_straps.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run
 --record``): run 18 recorded every figure, and run 20 renewed the three
-figures of the exceptions check.
+figures of the exceptions check. Run 22 was recorded in a working copy of the
+branch ``global-route-straps`` and its record is not on main, whose layout is
+still that of run 17.
