@@ -138,3 +138,4 @@ include mk/power.mk
 include mk/handoff.mk
 include mk/abstract.mk
 include tools/equivalence.mk
+include mk/reports.mk
