@@ -47,7 +47,10 @@ and in slice 2's logic between its rate buffer and its line buffers. Every
 edge still has free tracks under the layer adjustments, and detailed routing
 is clean. That cause is not yet found.
 
-Run 22 failed sign-off's electrical check: the BIST enable of four line
+Run 22 ended ``SIGNOFF FAIL hawkfish_dsc (not signed off): 27 passed; failed:
+electrical; not applicable: lock, frozen, rebuilt, levels, faults, record``,
+with DRC, LVS, slack, IR drop, gate-level simulation, mutants, clocks and the
+die-area goal among the checks passed. It failed sign-off's electrical check: the BIST enable of four line
 buffers reaches the SRAM pin with a 1.124 ns slew at the slow corner, over the
 macro's 1 ns. The ECO rounds' own extraction read those nets within the
 limit, so they were not repaired. Until that is mended the branch is not
