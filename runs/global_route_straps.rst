@@ -15,7 +15,7 @@ the adjustment.
 The stacks now have at most four cuts a layer (``add_pdn_connect
 -max_columns 4``). A rail's share of the current is about 25 uA, so the fewer
 cuts add well under a millivolt. The change stands on the branch
-``global-route-straps`` (commit 3b5d710), with the second change of this run:
+``global-route-straps`` (commit 36c8efa), with the second change of this run:
 every estimate before the ECO rounds follows the extraction rules that
 sign-off extracts with, in place of the platform's fitted layer values.
 
