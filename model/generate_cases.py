@@ -324,17 +324,19 @@ def case_framing():
     # clean picture
     case.words.extend(picture_words())
 
-    # short chunk in line 1 of column 2
+    # short chunk in line 1 of column 2, whose early link_last also carries the chunk's only
+    # link_error
     words = picture_words()
     start = chunk_word_index(parameters, 1, 2, 0)
-    words[start + 8] = words[start + 8]._replace(last=True)
+    words[start + 8] = words[start + 8]._replace(last=True, error=True)
     del words[start + 9:start + c]
     case.words.extend(words)
 
-    # long chunk in line 2 of column 1
+    # long chunk in line 2 of column 1, with the chunk's only link_error on the word that lacks
+    # link_last
     words = picture_words()
     start = chunk_word_index(parameters, 2, 1, 0)
-    words[start + c - 1] = words[start + c - 1]._replace(last=False)
+    words[start + c - 1] = words[start + c - 1]._replace(last=False, error=True)
     extra = [LinkWord(rng.getrandbits(64)) for _ in range(2)] + [LinkWord(rng.getrandbits(64), last=True)]
     words[start + c:start + c] = extra
     case.words.extend(words)

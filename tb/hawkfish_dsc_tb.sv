@@ -994,6 +994,7 @@ module hawkfish_dsc_tb;
       "resets": run_resets();
       "registers": run_registers();
       "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
       "test_mode": run_test_mode();
       default: report($sformatf("unknown test %s", test_name));
     endcase
@@ -1647,21 +1648,58 @@ module hawkfish_dsc_tb;
     capture_cycle = start + longint'(13 * tck_period / core_period);
   endtask
 
-  task automatic run_mbist();
-    logic [127:0] data;
-    logic [31:0]  buffer [4];
-    logic [7:0]   status;
-    longint       run_cycle;
-    longint       capture_cycle;
-    longint       last_busy_cycle;
-    bit           finished = 0;
+  // A top that plants a stuck bit in one macro sets this to the slice that
+  // holds it, and the mbist_fault run expects exactly that slice to fail.
+  int fault_slice = -1;
 
-    watchdog_ns = 4_000_000;
+  task automatic load_signature();
+    logic [31:0] buffer [4];
     load_case("mbist");
     for (int i = 0; i < 4; i++) buffer[i] = 'x;
     $readmemh(case_file("signature.hex"), buffer);
     signature = buffer[0];
     if ($isunknown(signature)) report($sformatf("%s holds no signature", case_file("signature.hex")));
+  endtask
+
+  // every slice, timed from the rising RUN
+  task automatic run_memory_test(output logic [7:0] status, output logic [127:0] signatures);
+    logic [127:0] data;
+    longint       run_cycle;
+    longint       capture_cycle;
+    longint       last_busy_cycle;
+    bit           finished = 0;
+
+    u_tap.access(TAP_MBIST_CTRL, 8, 128'hF2, data);
+    u_tap.access(TAP_MBIST_CTRL, 8, 128'hF3, data);
+    run_cycle = core_cycles;
+    last_busy_cycle = run_cycle;
+    while (!finished && core_cycles - run_cycle < 4 * MBIST_CYCLES) begin
+      mbist_status(status, capture_cycle);
+      finished = status[0] === 1'b1;
+      if (!finished) last_busy_cycle = capture_cycle;
+    end
+    if (!finished) begin
+      report("memory BIST never reported DONE");
+    end else begin
+      $display("memory BIST done between %0d and %0d core cycles after RUN, MBIST_STAT 0x%02h", last_busy_cycle - run_cycle, capture_cycle - run_cycle, status);
+      if (capture_cycle - run_cycle < MBIST_CYCLES - 16) report($sformatf("memory BIST done within %0d core cycles", capture_cycle - run_cycle));
+      if (last_busy_cycle - run_cycle > MBIST_CYCLES + 64) report($sformatf("memory BIST still running after %0d core cycles", last_busy_cycle - run_cycle));
+    end
+    u_tap.access(TAP_MBIST_SIG, 128, '0, signatures);
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      $display("memory BIST slice %0d: %s, signature 0x%08h (fault-free 0x%08h)",
+               s, status[4 + s] ? "FAIL" : "pass", signatures[32 * s +: 32], signature);
+    end
+  endtask
+
+  task automatic run_mbist();
+    logic [127:0] data;
+    logic [127:0] signatures;
+    logic [7:0]   status;
+    longint       capture_cycle;
+
+    watchdog_ns = 4_000_000;
+    load_signature();
     start_bench(0);
 
     // IDCODE from the reset instruction, after the two cycles in reset
@@ -1683,28 +1721,10 @@ module hawkfish_dsc_tb;
     mbist_status(status, capture_cycle);
     if (status !== 8'h01) report($sformatf("MBIST_STAT is 0x%02h after a test with no slice selected", status));
 
-    // every slice, timed from the rising RUN
-    u_tap.access(TAP_MBIST_CTRL, 8, 128'hF2, data);
-    u_tap.access(TAP_MBIST_CTRL, 8, 128'hF3, data);
-    run_cycle = core_cycles;
-    last_busy_cycle = run_cycle;
-    while (!finished && core_cycles - run_cycle < 4 * MBIST_CYCLES) begin
-      mbist_status(status, capture_cycle);
-      finished = status[0] === 1'b1;
-      if (!finished) last_busy_cycle = capture_cycle;
-    end
-    if (!finished) begin
-      report("memory BIST never reported DONE");
-    end else begin
-      $display("memory BIST done between %0d and %0d core cycles after RUN, MBIST_STAT 0x%02h", last_busy_cycle - run_cycle, capture_cycle - run_cycle, status);
-      if (capture_cycle - run_cycle < MBIST_CYCLES - 16) report($sformatf("memory BIST done within %0d core cycles", capture_cycle - run_cycle));
-      if (last_busy_cycle - run_cycle > MBIST_CYCLES + 64) report($sformatf("memory BIST still running after %0d core cycles", last_busy_cycle - run_cycle));
-    end
+    run_memory_test(status, signatures);
     if (status[1] !== 1'b0 || status[7:4] !== 4'h0) report($sformatf("memory BIST reports a failure, MBIST_STAT 0x%02h", status));
-    u_tap.access(TAP_MBIST_SIG, 128, '0, data);
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      $display("slice %0d signature 0x%08h", s, data[32 * s +: 32]);
-      if (data[32 * s +: 32] !== signature) report($sformatf("slice %0d signature 0x%08h, expected 0x%08h", s, data[32 * s +: 32], signature));
+      if (signatures[32 * s +: 32] !== signature) report($sformatf("slice %0d signature 0x%08h, expected 0x%08h", s, signatures[32 * s +: 32], signature));
     end
     u_tap.access(TAP_MBIST_CTRL, 8, 128'h00, data);
 
@@ -1735,6 +1755,44 @@ module hawkfish_dsc_tb;
     repeat (4) @(posedge core_clk);
     send_picture(reset_picture);
     wait_pixels("picture after a test stopped by trst_n");
+    $display("FIGURE cycles %0d", core_cycles);
+  endtask
+
+  // One slice holds a memory with a stuck read data bit, planted from outside
+  // the bench. Its FAIL bit must be set and its signature must differ from the
+  // fault-free one, and every other slice must pass with that signature.
+  task automatic run_mbist_fault();
+    logic [127:0] signatures;
+    logic [7:0]   status;
+
+    watchdog_ns = 4_000_000;
+    load_signature();
+    start_bench(0);
+    if (fault_slice < 0 || fault_slice >= SLICE_COUNT) begin
+      report("no stuck bit is planted, so the run cannot show a failing memory");
+      return;
+    end
+    $display("stuck read data bit planted in slice %0d", fault_slice);
+
+    // Run-Test/Idle after the two cycles in reset
+    u_tap.steps(32'b0, 3);
+    run_memory_test(status, signatures);
+    if (status[1] !== 1'b1) report($sformatf("MBIST_STAT 0x%02h does not show a failure", status));
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      logic [31:0] slice_signature;
+      slice_signature = signatures[32 * s +: 32];
+      if (s == fault_slice) begin
+        if (status[4 + s] !== 1'b1) report($sformatf("slice %0d with a stuck bit passes, MBIST_STAT 0x%02h", s, status));
+        if (slice_signature === signature) report($sformatf("slice %0d with a stuck bit gives the fault-free signature 0x%08h", s, slice_signature));
+        if ($isunknown(slice_signature)) report($sformatf("slice %0d signature 0x%08h is unknown", s, slice_signature));
+      end else begin
+        if (status[4 + s] !== 1'b0) report($sformatf("slice %0d fails, MBIST_STAT 0x%02h", s, status));
+        if (slice_signature !== signature) report($sformatf("slice %0d signature 0x%08h, expected 0x%08h", s, slice_signature, signature));
+      end
+    end
+    for (int s = SLICE_COUNT; s < 4; s++) begin
+      if (status[4 + s] !== 1'b0) report($sformatf("absent slice %0d fails, MBIST_STAT 0x%02h", s, status));
+    end
     $display("FIGURE cycles %0d", core_cycles);
   endtask
 
