@@ -139,3 +139,4 @@ include mk/handoff.mk
 include mk/abstract.mk
 include tools/equivalence.mk
 include mk/reports.mk
+include mk/mbist.mk
