@@ -152,3 +152,9 @@ handoff-sdc-check-case: $(HANDOFF)/sdc/hawkfish_dsc_func.sdc $(HANDOFF)/logs/haw
 	@grep -h "^SDC_CHECK func FAIL: slow setup worst" $(HANDOFF_CASE)/check.log || \
 	    { echo "the SDC check failed for another reason:"; tail -3 $(HANDOFF_CASE)/check.log; exit 1; }
 	@echo "the SDC check refused the functional constraints without the scan_in bound"
+
+# tables of the integration notes, from the committed views
+INTEGRATION_LAYOUT ?= $(error name the run and commit that built the views: INTEGRATION_LAYOUT="run N, commit C")
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py --views views --output doc/integration_tables.rst --layout "$(INTEGRATION_LAYOUT)"
