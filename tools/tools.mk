@@ -19,5 +19,8 @@ EQUIVALENCE_CHECK = $(EQUIVALENCE) --config
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
     -max_skew $(CTS_MAX_SKEW)
 
+# estimates: the router forecasts extraction from a rules file
+export ESTIMATE_RULES_HOOK = tools/estimate_rules.tcl
+
 # routing: per-net layer ranges in the router's own command
 export ROUTING_LAYERS_HOOK = tools/clock_trunk_layers.tcl
