@@ -18,8 +18,8 @@ PLACED_DEF = $(FLOW_WORK)/hawkfish_dsc_placed.def
 
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc)
-FLOOR_FILES = flow/config.mk flow/outline.tcl flow/cell_regions.tcl flow/floorplan.tcl flow/tracks.tcl \
-    flow/routing_layers.tcl flow/scan_replace.tcl flow/pdn.tcl flow/supply_pins.tcl
+FLOOR_FILES = flow/config.mk flow/layer_parasitics.tcl tools/estimate_rules.tcl flow/outline.tcl flow/cell_regions.tcl \
+    flow/floorplan.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_replace.tcl flow/pdn.tcl flow/supply_pins.tcl
 PLACE_FILES = flow/config.mk flow/placement.tcl flow/cell_regions.tcl flow/first_placement.tcl \
     $(wildcard flow/scan_stitch.tcl) flow/placement_release.tcl flow/placement_repair.tcl flow/placement_report.tcl \
     $(SDC_FILES)
@@ -31,7 +31,7 @@ ECO_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/eco_test_modes.tc
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(THREADS)
 
-.PHONY: all synth floorplan place cts route gds eco picture check-floorplan check-floorplan-case clean FORCE
+.PHONY: all synth floorplan place cts global-route route gds eco picture check-floorplan check-floorplan-case clean FORCE
 
 all: place
 
@@ -88,6 +88,10 @@ $(RESULTS)/3_place.odb $(PLACED_DEF) &: $(STAMPS)/place
 # clock trees, then repair against the built tree
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(FLOW) do-cts
+
+# global route alone, to judge a change before detailed routing
+global-route: $(RESULTS)/4_cts.odb
+	$(FLOW) do-5_1_grt
 
 # global route with repair and antenna diodes, detailed route, fill cells
 $(RESULTS)/5_route.odb: $(STAMPS)/route

@@ -23,6 +23,9 @@ export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_
 export LIB_FILES = $(SLOW_LIB_FILES)
 export LOAD_ADDITIONAL_FILES = 0
 
+# wire parasitics of every estimate
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_parasitics.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

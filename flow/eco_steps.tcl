@@ -20,6 +20,19 @@ proc report_state {label} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
+# Fill cells make room for the edits. Decap cells stay, as they were placed before detailed routing
+# and the router has kept clear of them.
+proc remove_fill_cells {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "eco: $removed fill cells removed"
+}
+
 # cells as they stand, to tell new, resized and moved ones afterwards
 proc take_snapshot {} {
     array unset ::eco_before

@@ -19,7 +19,7 @@ extract $::env(RESULTS_DIR)/5_test_modes.spef
 report_state shift
 
 take_snapshot
-remove_fillers
+remove_fill_cells
 global_route -start_incremental
 if {[worst_slack -max] < $::env(ECO_TEST_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_TEST_SETUP_MARGIN) -skip_last_gasp

@@ -16,7 +16,10 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 # of those stacks, which stand 0.09 um proud of the rails; 2.8 um broke it at every stack.
 add_pdn_stripe -grid core -layer Metal5 -width 2.6 -pitch 22.68 -offset 1.89 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 37.8 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A stack as wide as the strap closes every vertical Metal2 and Metal4 track under it, and global
+# routing then overflowed along each strap (runs 14 to 21). Four cuts a layer carry a rail's share of
+# the current many times over.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # memories: the Metal5 straps pass over each macro and take its Metal4 supply pins
