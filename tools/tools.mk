@@ -24,3 +24,7 @@ export ESTIMATE_RULES_HOOK = tools/estimate_rules.tcl
 
 # routing: per-net layer ranges in the router's own command
 export ROUTING_LAYERS_HOOK = tools/clock_trunk_layers.tcl
+
+# extraction in the ECO rounds: the router's own extractor read wire resistance a median 2.65 times
+# below that of OpenROAD's extractor with the same rules file, which sign-off runs (run 22)
+export EXTRACTION_EXE = /usr/local/bin/openroad
