@@ -25,8 +25,9 @@ PLACE_FILES = flow/config.mk flow/placement.tcl flow/cell_regions.tcl flow/first
     $(SDC_FILES)
 CTS_FILES = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(SDC_FILES)
 ROUTE_FILES = flow/config.mk flow/routing_layers.tcl flow/global_route_report.tcl flow/detailed_route_report.tcl \
-    tools/tools.mk tools/clock_trunk_layers.tcl
-ECO_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/eco_test_modes.tcl flow/eco.tcl $(SDC_FILES)
+    flow/decap.tcl flow/decap_regions.tcl tools/tools.mk tools/clock_trunk_layers.tcl
+ECO_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/extract.tcl flow/eco_test_modes.tcl flow/eco.tcl \
+    tools/tools.mk $(SDC_FILES)
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(THREADS)
@@ -144,3 +145,4 @@ include mk/abstract.mk
 include tools/equivalence.mk
 include mk/reports.mk
 include mk/mbist.mk
+include mk/decap.mk

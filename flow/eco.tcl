@@ -15,7 +15,10 @@ global_route -start_incremental
 # Setup repair leaves out its last gasp, which moves sinks between the leaves of the clock tree and
 # broke the fanout limit of 8 at one of them.
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$electrical_misses} { repair_design }
+if {$electrical_misses} {
+    repair_design
+    buffer_macro_pin_slews sg13g2_buf_4
+}
 if {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 }
