@@ -65,10 +65,18 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.25
 export HOLD_SLACK_MARGIN = 0.1
 
-# routing: judged at global route, then antenna repair, detailed route and fill cells
-# Decap cells break rule M1.b on this kit, so the rows are filled with fill cells alone.
+# routing: judged at global route, then antenna repair, decap cells, detailed route and fill cells
+# Decap cells go into the free row space before detailed routing, first beside the clock trunks and
+# multiplexers, then beside the clock tree's buffers and along the SRAM pin edges, each gap keeping a
+# run of free sites for the ECO rounds' buffers. Placed so, the router keeps clear of them and the
+# kit's Metal1 rules found nothing; as fill cells after routing they had been seen to break rule M1.b.
+# The rows' remaining space takes fill cells alone.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_report.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
+export DECAP_DISTANCE = 10
+export DECAP_SRAM_BAND = 20
+export DECAP_KEEP_SITES = 8
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detailed_route_report.tcl
 export ROUTED_DEF ?= $(WORK_HOME)/hawkfish_dsc_routed.def
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
