@@ -32,7 +32,7 @@ endef
 abstract-views: $(ABSTRACT_VIEWS)
 
 $(call abstract_spef,typ) $(call abstract_spef,slow) $(call abstract_spef,fast) &: $(ECO_RESULTS)/6_final.gds \
-    flow/eco_steps.tcl scripts/abstract/parasitics.tcl scripts/abstract/session.tcl
+    scripts/abstract/parasitics.tcl scripts/abstract/session.tcl
 	@mkdir -p $(ABSTRACT_PARASITICS)
 	$(call abstract_session,FLOW_HOME=$(FLOW_HOME) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	    ABSTRACT_DEF=$(ABSTRACT_DEF) ABSTRACT_SPEF=$(call abstract_spef,typ) \
