@@ -26,10 +26,13 @@ ci:
 	    check-floorplan check-floorplan-case equivalence-final scan-stitch-case
 
 # the whole sign-off, then the project's own checks on the same layout
+# A release gives SIGNOFF_FLAGS=--release, under which nothing may be open.
+SIGNOFF_FLAGS ?=
 signoff: eco abstract-views
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-own
 
 signoff-own:
 	scripts/ci_steps.sh scan-shift scan-shift-case reset-state reset-state-netlist clock-tree clock-tree-case \
-	    scan-stitch-case equivalence-final equivalence-fault check-floorplan check-floorplan-case shift-ir shift-ir-case
+	    scan-stitch-case equivalence-final equivalence-fault check-floorplan check-floorplan-case shift-ir shift-ir-case \
+	    decap-report decap-report-case mbist-fault mbist-fault-netlist mbist-fault-case
