@@ -5,7 +5,50 @@ Integration notes
 The chip top sees its GDS, LEF, Liberty views at the slow, typical and fast
 corners, the routed netlist, the parasitics and the constraints of its four
 modes. ``make handoff`` builds them from the committed sources into
-``build/handoff/``.
+``build/handoff/``. The figures of pins, supply taps, insertion delays and
+chains are in the generated "Integration tables" document, taken from the
+views of the release layout.
+
+Views
+-----
+
+=====================================  ============================================
+file in ``build/handoff/``             content
+=====================================  ============================================
+``hawkfish_dsc.gds``                   the block's GDS with the SRAM macros' GDS
+                                       merged in; each macro is checked to be placed
+                                       as often as in the layout, with the kit's
+                                       outline and layers
+``hawkfish_dsc.v``                     routed netlist with the physical cells (fill,
+                                       decap, tap, antenna diodes) and supplies, for
+                                       the chip's LVS
+``hawkfish_dsc_sim.v``                 routed netlist without them, for simulation
+``spef/hawkfish_dsc_{slow,typ,fast}``  parasitics from OpenROAD's extractor with the
+``.spef``                              kit's rules and cut resistances, capacitance
+                                       +12% at slow and -12% at fast, as sign-off
+``sdc/hawkfish_dsc_{func,shift,``      one SDC a mode, written from the final
+``capture,mbist}.sdc``                 database: port delays as numbers, exceptions
+                                       and case analysis kept, each with its reason
+                                       as a comment; ``make handoff-sdc-check`` reads
+                                       each alone and matches every slack within 1 ps
+``hawkfish_dsc.lef``                   abstract: size, every pin with its layer and
+                                       place, the supply taps on TopMetal1,
+                                       obstructions by layer up to TopMetal1
+``hawkfish_dsc_func_{slow,typ,fast}``  timing abstracts of the functional mode:
+``.lib``                               setup and hold at inputs, clock to output,
+                                       pin capacitances, clock insertion delay
+``hawkfish_dsc_shift_{slow,fast}.lib`` the same for the shift mode
+=====================================  ============================================
+
+The LEF and the five Liberty views are also committed under ``views/``, and
+sign-off rebuilds them and holds them equal to the committed copies. Each
+Liberty view is written in a session of its own with one corner loaded, from
+the mode's constraints without the ports' driving cells. ``make
+abstract-check`` times a wrapper with registers on every port at the port
+budgets, with the block as its LEF and Liberty, against the flat block on
+sign-off's parasitics at the slow and fast corners; the port slacks must
+agree within 2% of the period. The shift views are not compared against the
+flat block.
 
 Clocks
 ------
@@ -59,13 +102,45 @@ The block has 16 scan chains, ``scan_in[4g+i]`` to ``scan_out[4g+i]`` for
 chain ``i`` of stagger group ``g``. Group 0 holds slice decoder 0 with the link
 input and router, group 1 slice decoder 1, group 2 slice decoder 2, and group 3
 the register port, the test controller and the pixel side. Chains cross to a
-neighbouring group only through lockup latches. ``scan_out`` is low outside
-test mode. The TAP registers are not scanned.
+neighbouring group only through lockup latches (``sg13g2_dllrq_1``,
+transparent while the launching clock is low). ``scan_out`` is low outside
+test mode. The TAP registers are not scanned. Each chain's length and the
+groups that it passes are in the integration tables.
 
-Memory BIST runs from the TAP: shift MBIST_CTRL with SELECT and the slice mask
-set, then set RUN, wait at least 23,040 core clock cycles, poll MBIST_STAT for
-DONE, and shift MBIST_SIG out. The decoder must be idle, and the memories'
-contents are lost. The fault-free signature of a slice is 0x4C040072.
+Scan protocol:
+
+- Hold ``test_mode`` high through shift and capture, and every reset
+  inactive; with ``test_mode`` high the reset synchronizers are bypassed.
+- The four scan clocks run at 40 ns, rising at 0, 10, 20 and 30 ns for groups
+  0 to 3, each high for 18 to 22 ns. Shift is timed at a high time of 22 ns
+  and simulated at 18 and 22 ns (``make scan-shift``). A shorter high time
+  than 18 ns can lose a bit at a crossing from group ``g`` to ``g + 1``.
+- Shift with ``scan_enable`` high, as many cycles as the longest chain has
+  flops; capture with ``scan_enable`` low and one pulse on each scan clock in
+  the same stagger order.
+- ``scan_in`` and ``scan_out`` carry 16 ns outside the block and are timed
+  against the clock of the group that holds their chain's first and last flop.
+
+Memory BIST runs from the TAP with ``test_mode`` low and the clocks running:
+
+1. Reset the TAP (``trst_n`` low for at least 2 tck cycles, or five tck cycles
+   with ``tms`` high) and go to Run-Test/Idle.
+2. Shift MBIST_CTRL (instruction 0x4) with SELECT and the slice mask set
+   (0xF2), then again with RUN set as well (0xF3).
+3. Wait at least 23,040 core clock cycles, then read MBIST_STAT (0x5) until DONE
+   (bit 0) is set. Bit 1 is set if any slice failed, and bit ``4 + s`` if
+   slice ``s`` failed.
+4. Shift MBIST_SIG (0x6, 128 bits) out: slice ``s``'s signature is bits
+   ``32s + 31`` to ``32s``. The fault-free signature of every slice is
+   0x4C040072.
+5. Shift MBIST_CTRL to 0x00 to give the memories back to the decoder.
+
+The decoder must be idle during the test, and the memories' contents are lost.
+Clearing SELECT stops a test, which then never reports DONE, and ``trst_n``
+stops it too. A stuck read data bit planted in one line buffer of slice 1
+gives MBIST_STAT 0x23 and slice 1 the signature 0x4AC3B8E5 while slices 0 and
+2 keep 0x4C040072, on the RTL and on the final netlist (``make mbist-fault``,
+``make mbist-fault-netlist``).
 
 Power
 -----
@@ -75,3 +150,22 @@ corners of the core and its centre, where the chip's TopMetal2 grid must
 connect. The static drop limit of the block is 1.6% of the supply at its own
 workload's power, which is 2% at 1.25 times the heavier load. The chip's own
 grid drop comes on top of this.
+
+What the abstract leaves out
+----------------------------
+
+- Paths inside the block. The Liberty views hold the port arcs and checks, the
+  pin capacitances and the clock tree paths; the crossings between
+  ``core_clk``, ``pixel_clk`` and ``tck`` are closed inside the block and do
+  not appear.
+- The capture and mbist modes. Capture uses the shift mode's port budgets and
+  clocks, and mbist the functional mode's, so the chip times them with the
+  shift and functional views; the SDC of each mode is in the hand-off.
+- Power and signal integrity: the views carry no leakage, internal power or
+  noise data. The block's power is in the sign-off record.
+- Wiring over the block: the LEF obstructs every layer up to TopMetal1 over
+  the whole block, so the chip routes over it on TopMetal2 alone.
+- The scan chain order, which is in ``build/flow/.../base/scan_chains.txt``
+  and in the chain table of the integration tables, not in the views.
+- The shift views are built and committed but are not compared against the
+  flat block by ``make abstract-check``.

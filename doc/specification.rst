@@ -398,7 +398,7 @@ Clocks, resets and modes
 clock          period      uncertainty (s / h)   reaches
 =============  ==========  ====================  ================================
 core_clk       8.000 ns    0.240 / 0.050 ns      link, router, slices, registers,
-                                                 memory BIST, all 20 SRAMs
+                                                 memory BIST, all 15 SRAMs
 pixel_clk      11.111 ns   0.333 / 0.050 ns      FIFO read sides, pixel ports
 scan_clk_0..3  40.000 ns   1.200 / 0.050 ns      stagger groups 0 to 3
 tck            40.000 ns   1.200 / 0.050 ns      test access port

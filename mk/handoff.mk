@@ -157,4 +157,5 @@ handoff-sdc-check-case: $(HANDOFF)/sdc/hawkfish_dsc_func.sdc $(HANDOFF)/logs/haw
 INTEGRATION_LAYOUT ?= $(error name the run and commit that built the views: INTEGRATION_LAYOUT="run N, commit C")
 .PHONY: integration-tables
 integration-tables:
-	python3 scripts/integration_tables.py --views views --output doc/integration_tables.rst --layout "$(INTEGRATION_LAYOUT)"
+	python3 scripts/integration_tables.py --views views --chains $(RESULTS)/scan_chains.txt \
+	    --output doc/integration_tables.rst --layout "$(INTEGRATION_LAYOUT)"

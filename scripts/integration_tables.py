@@ -166,6 +166,30 @@ def insertion_delays(path):
     return delays
 
 
+def chain_rows(path):
+    """Each chain's length and the stagger groups that it passes, in shift order."""
+    chains = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) != 4 or not all(word.isdigit() for word in words[:3]):
+            fail(f"{path}:{number}: not 'chain position group flop': {line.strip()}")
+        chain, position, group = (int(word) for word in words[:3])
+        chains.setdefault(chain, []).append((position, group))
+    if sorted(chains) != list(range(16)):
+        fail(f"{path}: chains {sorted(chains)}, against 0 to 15")
+    rows = []
+    for chain in sorted(chains):
+        members = sorted(chains[chain])
+        if [position for position, _ in members] != list(range(1, len(members) + 1)):
+            fail(f"{path}: chain {chain} has gaps or repeats in its positions")
+        groups = [members[0][1]]
+        for _, group in members[1:]:
+            if group != groups[-1]:
+                groups.append(group)
+        rows.append((chain, len(members), " to ".join(str(group) for group in groups), len(groups) - 1))
+    return rows
+
+
 def rst_table(header, rows):
     columns = list(zip(*([header] + rows)))
     widths = [max(len(str(cell)) for cell in column) for column in columns]
@@ -180,6 +204,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--views", default="views")
     parser.add_argument("--output", default="doc/integration_tables.rst")
+    parser.add_argument("--chains", required=True, help="the stitcher's chain map of the same layout")
     parser.add_argument("--layout", required=True, help="the run and commit that built the views, for the heading")
     arguments = parser.parse_args()
 
@@ -245,6 +270,16 @@ def main():
                          f"{entry['min']['cell_rise'][0]:.3f} to {entry['max']['cell_rise'][0]:.3f}", f"{low:.2f}",
                          f"{entry['min']['cell_rise'][-1]:.3f} to {entry['max']['cell_rise'][-1]:.3f}", f"{high:.2f}"))
     out.append(rst_table(["mode", "corner", "clock", "min to max", "at slew", "min to max", "at slew"], rows))
+    out.append("")
+    out.append("Scan chains")
+    out.append("-----------")
+    out.append("")
+    out.append("Each chain's flops and the stagger groups that it passes from scan_in to scan_out (the")
+    out.append("pixel tree counts as group 3). Each change of group goes through a lockup latch, which")
+    out.append("holds the bit over the launching clock's high phase and adds no shift cycle, so a chain")
+    out.append("shifts in as many cycles as it has flops.")
+    out.append("")
+    out.append(rst_table(["chain", "flops", "groups", "lockup latches"], chain_rows(arguments.chains)))
     out.append("")
     with open(arguments.output, "w") as channel:
         channel.write("\n".join(out))
