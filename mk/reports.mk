@@ -61,7 +61,7 @@ CORRELATION_MODE=$$0 CORRELATION_DB=$(1) CORRELATION_SIGNOFF=$(2) CORRELATION_OU
 $(OPENROAD_EXE) -exit -threads 1 scripts/reports/slack_correlation.tcl > $(3)/$$0.log 2>&1 \
 || { echo "correlation session $$0 failed:"; grep -h "FAIL\|Error" $(3)/$$0.log | head -3; exit 1; }
 endef
-CORRELATION_RUN = export $(foreach name,SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE PLATFORM_DIR,$(call flow_setting,$(name))); \
+CORRELATION_RUN = export $(foreach name,SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE PLATFORM_DIR RCX_RULES,$(call flow_setting,$(name))); \
     printf '%s\n' $(REPORTS_MODES) | xargs -P $(REPORTS_JOBS) -n 1 sh -c
 
 slack-correlation:
