@@ -149,7 +149,11 @@ The block's supply pins are on TopMetal1 at five places per rail, the four
 corners of the core and its centre, where the chip's TopMetal2 grid must
 connect. The static drop limit of the block is 1.6% of the supply at its own
 workload's power, which is 2% at 1.25 times the heavier load. The chip's own
-grid drop comes on top of this.
+grid drop comes on top of this. The block's own share, with the chip's
+grid taken as ideal at the five taps: 1.15% on VDD and 1.21% on VSS at the
+functional workload's 166.6 mW, and 1.12% and 1.17% at the shift workload's
+151.7 mW (sign-off run 23 and ``make shift-ir`` on its layout), against the
+block's limit of 1.6%. The supply taps' places are in the integration tables.
 
 What the abstract leaves out
 ----------------------------

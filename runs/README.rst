@@ -11,7 +11,8 @@ run on the layout of run 10, whose worst figures come from the scan input and
 test-mode reset paths that its record explains. Runs 12 to 17 are sign-off's
 slack check on layouts rebuilt by ``make eco``, runs 18, 19 and 21 whole
 sign-off runs on the layout of run 17, and run 23 a whole sign-off run on its
-own layout. Their WNS is the worst over
+own layout. Run 24 is the release run from a clean clone, on the same
+layout. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -42,11 +43,12 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 21   2026-12-24  3       sign-off (PASS)        +0.135    0         +0.029     526       0      6.363      signoff_second.rst
 22   2026-12-24  3       sign-off (branch)      +0.156    0         +0.034     88        0      6.363      global_route_straps.rst
 23   2026-12-24  3       sign-off (PASS)        +0.187    0         +0.046     6         0      6.363      closure_run23.rst
+24   2026-12-24  3       release 1.0 (PASS)     +0.187    0         +0.046     6         0      6.363      release_1_0.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run
 --record``): run 18 recorded every figure, and run 20 renewed the three
 figures of the exceptions check. Run 22 was recorded in a working copy of the
 branch ``global-route-straps`` and its record never reached main. Run 23, on
-the layout that main now builds, renewed every figure; the release run of
-runs/release_1_0.rst compares against it.
+the layout that main now builds, renewed every figure, and the release run 24
+compared against it and passed.
