@@ -52,3 +52,7 @@ figures of the exceptions check. Run 22 was recorded in a working copy of the
 branch ``global-route-straps`` and its record never reached main. Run 23, on
 the layout that main now builds, renewed every figure, and the release run 24
 compared against it and passed.
+
+``timing_release_1_0.rst`` lists the 10 worst hold and setup endpoints of
+each mode on the release layout, and ``timing_and_ir_run21.rst`` those of the
+layout of run 17.

@@ -85,3 +85,7 @@ layer values had read the same functional endpoints up to 0.33 ns (setup) and
 
 Not done in this run: decap cells, the 20 worst hold paths of each mode with
 their causes, and the whole sign-off of a clean clone.
+
+Run 23 (runs/closure_run23.rst) found the cause of the slew miss, the ECO
+rounds' own extraction reading wire resistance 2.65 times low, and took this
+branch's changes into main with it.
