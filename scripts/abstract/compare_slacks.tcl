@@ -1,7 +1,14 @@
 #!/usr/bin/env tclsh
-# usage: compare_slacks.tcl FOLDER SLOW.lib FAST.lib
-lassign $argv folder slow_view fast_view
+# usage: compare_slacks.tcl FOLDER SLOW.lib FAST.lib MODE
+if {[llength $argv] != 4} {
+    puts "ABSTRACT FAIL: usage: compare_slacks.tcl FOLDER SLOW.lib FAST.lib MODE"
+    exit 1
+}
+lassign $argv folder slow_view fast_view mode
 set share 0.02
+
+# the functional mode's tables keep their names without the mode
+set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
 set faults {}
 
 proc fault {text} {
@@ -42,7 +49,7 @@ set status {}
 set flat {}
 set abstract {}
 foreach {check corner} {setup slow hold fast} {
-    foreach row [read_table $folder/flat_$corner.tsv] {
+    foreach row [read_table $folder/${prefix}flat_$corner.tsv] {
         switch -- [lindex $row 0] {
             clock { dict set periods [lindex $row 1] [lindex $row 2] }
             port {
@@ -52,7 +59,7 @@ foreach {check corner} {setup slow hold fast} {
             }
         }
     }
-    foreach row [read_table $folder/wrapper_$corner.tsv] {
+    foreach row [read_table $folder/${prefix}wrapper_$corner.tsv] {
         lassign $row name direction state clock slack
         if {$state eq "timed"} { dict set abstract $name $check [list $clock $slack] }
     }
@@ -84,6 +91,11 @@ dict for {name checks} $flat {
 }
 
 if {![llength $rows]} { fault "no port compared" }
+
+# each clock of the mode must carry some compared port, or its arcs in the view go unchecked
+dict for {clock period} $periods {
+    if {[lsearch -exact -index 1 $rows $clock] < 0} { fault "$clock: no port compared on this clock" }
+}
 
 # and a port that only the view relates to a clock has no flat figure to be held to
 set exceptions {}
@@ -117,4 +129,5 @@ if {[llength $faults]} {
     puts "ABSTRACT FAIL: [llength $faults] of [llength $rows] port checks"
     exit 1
 }
-puts "ABSTRACT PASS: [dict size $flat] ports, [llength $rows] checks within [expr {round($share * 100)}]% of their clock periods"
+set label [expr {$mode eq "func" ? "" : "$mode mode, "}]
+puts "ABSTRACT PASS: $label[dict size $flat] ports, [llength $rows] checks within [expr {round($share * 100)}]% of their clock periods"

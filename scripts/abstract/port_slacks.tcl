@@ -1,4 +1,5 @@
 source scripts/abstract/session.tcl
+set mode $::env(ABSTRACT_MODE)
 set corner $::env(ABSTRACT_CORNER)
 set side $::env(ABSTRACT_SIDE)
 set spef $::env(ABSTRACT_SIGNOFF_SPEF)/[lindex [dict get $corner_views $corner] 0].spef
@@ -8,7 +9,7 @@ read_corner_libraries $corner
 read_db $::env(ABSTRACT_ODB)
 read_corner_parasitics $spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 # The port budgets asked for clock arrivals before set_load, and the timer keeps the nets' reduced
 # models from then, so the parasitics are read again as sign-off does.
@@ -25,7 +26,10 @@ foreach clock [all_clocks] {
 }
 
 # Each port gets its worst path against its budget. Paths under a path delay exception keep the
-# exception's bound, not the budget, so they are kept apart.
+# exception's bound, not the budget, so they are kept apart. In shift the resets are excepted only
+# between stagger groups, and an excepted path can be the worst to every register, so a port that
+# shows exceptions alone is searched again with a rise and a fall from each clock at every endpoint.
+set endpoint_counts [list 1 [expr {2 * [llength [all_clocks]]}]]
 foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -35,17 +39,20 @@ foreach port [get_ports *] {
         continue
     }
     set through [expr {$direction eq "input" ? "-from" : "-to"}]
-    set ends [find_timing_paths $through $port -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
-        -sort_by_slack]
     set status untimed
-    foreach end $ends {
-        if {[$end is_unconstrained]} continue
-        if {[$end is_path_delay]} {
-            set status exception
-            continue
+    foreach count $endpoint_counts {
+        set ends [find_timing_paths $through $port -path_delay $side -group_path_count 10000 -endpoint_path_count $count \
+            -sort_by_slack]
+        foreach end $ends {
+            if {[$end is_unconstrained]} continue
+            if {[$end is_path_delay]} {
+                set status exception
+                continue
+            }
+            set status timed
+            break
         }
-        set status timed
-        break
+        if {$status ne "exception"} break
     }
     if {$status ne "timed"} {
         puts $channel [join [list port $name $direction $status] \t]

@@ -37,11 +37,12 @@ foreach line $lines {
     set group {}
 }
 
-if {$scaled != 1} {
+# A clock-to-output arc comes as two groups, with and without a condition, and both are scaled.
+if {!$scaled} {
     puts stderr "scale_arc: no $timing_type arc at $port in $view"
     exit 1
 }
 set channel [open $copy w]
 puts -nonewline $channel [join $output \n]
 close $channel
-puts "scale_arc: $port $timing_type times $factor in $copy"
+puts "scale_arc: $port $timing_type times $factor in $copy[expr {$scaled > 1 ? ", $scaled timing groups" : ""}]"

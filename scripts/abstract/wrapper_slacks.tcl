@@ -1,4 +1,5 @@
 source scripts/abstract/session.tcl
+set mode $::env(ABSTRACT_MODE)
 set corner $::env(ABSTRACT_CORNER)
 set side $::env(ABSTRACT_SIDE)
 
@@ -81,7 +82,7 @@ link_design hawkfish_dsc_wrapper
 
 # The block's clocks and uncertainty, without derates, which the view holds already. The clocks reach
 # the block pins at the edge, and the drivers and loads at its ports are those of its constraints.
-read_sdc constraints/functional_clocks.sdc
+read_sdc constraints/[dict get {func functional_clocks shift scan_clocks} $mode].sdc
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports $clocks]
 set_load 0.020 [get_nets [lmap {name entry} $timed { if {[lindex $entry 0] ne "output"} continue; set name }]]
@@ -91,18 +92,26 @@ set_load 0.020 [get_nets [lmap {name entry} $timed { if {[lindex $entry 0] ne "o
 # that the budget asks for it at the flat port.
 set registers [get_pins -of_objects [get_cells {launch_* capture_*}] -filter "direction == input && name == CLK"]
 set_clock_latency 0 $registers
-proc worst_end {pin} {
-    lindex [find_timing_paths -to $pin -path_delay $::side -group_path_count 1 -endpoint_path_count 1] 0
+
+# The shift view relates each reset to all four stagger groups, and the flat block bounds the paths
+# between groups by an exception that the wrapper lacks, so a pin takes the worst path on the port's
+# own clock, and only where there is none the worst on any clock.
+proc worst_end {pin clock} {
+    set ends [find_timing_paths -to $pin -path_delay $::side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+        if {[get_name [get_property $end endpoint_clock]] eq $clock} { return $end }
+    }
+    lindex $ends 0
 }
 set latencies {}
 dict for {name entry} $timed {
     lassign $entry direction clock time
     if {$direction eq "input"} {
-        set end [worst_end [get_pins u_block/$name]]
+        set end [worst_end [get_pins u_block/$name] $clock]
         if {$end eq ""} continue
         dict set latencies [instance_name launch $name] [expr {$time - [get_property $end arrival]}]
     } else {
-        set end [worst_end [get_pins [instance_name capture $name]/D]]
+        set end [worst_end [get_pins [instance_name capture $name]/D] $clock]
         if {$end eq ""} continue
         dict set latencies [instance_name capture $name] [expr {$time - [get_property $end required]}]
     }
@@ -116,7 +125,7 @@ set channel [open $::env(ABSTRACT_SLACKS) w]
 dict for {name entry} $timed {
     lassign $entry direction clock
     set pin [expr {$direction eq "input" ? "u_block/$name" : "[instance_name capture $name]/D"}]
-    set end [worst_end [get_pins $pin]]
+    set end [worst_end [get_pins $pin] $clock]
     if {$end eq ""} {
         puts $channel [join [list $name $direction missing] \t]
         continue
