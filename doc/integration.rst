@@ -25,30 +25,71 @@ file in ``build/handoff/``             content
 ``hawkfish_dsc_sim.v``                 routed netlist without them, for simulation
 ``spef/hawkfish_dsc_{slow,typ,fast}``  parasitics from OpenROAD's extractor with the
 ``.spef``                              kit's rules and cut resistances, capacitance
-                                       +12% at slow and -12% at fast, as sign-off
-``sdc/hawkfish_dsc_{func,shift,``      one SDC a mode, written from the final
-``capture,mbist}.sdc``                 database: port delays as numbers, exceptions
-                                       and case analysis kept, each with its reason
-                                       as a comment; ``make handoff-sdc-check`` reads
-                                       each alone and matches every slack within 1 ps
+                                       +12% at slow and -12% at fast, as sign-off;
+                                       every value is written under ``*C_UNIT 1 PF``
+                                       and a comment above the unit names the corner
+``sdc/hawkfish_dsc_<mode>_<corner>``   one SDC a mode (func, shift, capture, mbist)
+``.sdc``                               and corner (slow, typ, fast), written from
+                                       the final layout: port delays referred to
+                                       the register nearest that corner's mean
+                                       clock arrival, exceptions and case analysis
+                                       kept, each with its reason as a comment
 ``hawkfish_dsc.lef``                   abstract: size, every pin with its layer and
                                        place, the supply taps on TopMetal1,
                                        obstructions by layer up to TopMetal1
 ``hawkfish_dsc_func_{slow,typ,fast}``  timing abstracts of the functional mode:
 ``.lib``                               setup and hold at inputs, clock to output,
                                        pin capacitances, clock insertion delay
-``hawkfish_dsc_shift_{slow,fast}.lib`` the same for the shift mode
+``hawkfish_dsc_shift_{slow,fast}``     the same for the shift mode
+``.lib``
 =====================================  ============================================
+
+The port budgets of the specification are measured from the clock arrival at
+a register of the block, and sign-off takes the register nearest the mean
+arrival at each corner, so the register and with it the port delays differ
+between corners. That is why the SDC comes once a mode and corner. Two checks
+read the files as a chip timer would. ``make handoff-sdc-check`` reads each SDC
+alone on the layout and must give every path group's worst slack of its session
+within 1 ps. ``make handoff-spef-check`` reads the routed netlist, one mode's SDC
+and one corner's SPEF alone, in OpenROAD's timer with the platform's
+standard-cell Liberty (revision 0.1.3) as sign-off, and must give sign-off's
+worst setup and hold slack of every mode at the slow and fast corners within
+1 ps. It refuses a file whose units IEEE 1481 does not allow before reading it.
 
 The LEF and the five Liberty views are also committed under ``views/``, and
 sign-off rebuilds them and holds them equal to the committed copies. Each
 Liberty view is written in a session of its own with one corner loaded, from
-the mode's constraints without the ports' driving cells. ``make
-abstract-check`` times a wrapper with registers on every port at the port
-budgets, with the block as its LEF and Liberty, against the flat block on
-sign-off's parasitics at the slow and fast corners; the port slacks must
-agree within 2% of the period. The shift views are not compared against the
-flat block.
+the mode's constraints without the ports' driving cells.
+
+``make abstract-check`` compares the built views of the functional and
+shift modes with the routed block. For each mode a wrapper with a register on
+every port, at the port budgets and with the block as its LEF and Liberty
+view, is timed against the flat block on sign-off's parasitics, for setup at
+the slow corner and for hold at the fast one. Every port that the flat block
+times must be timed through the view on the same clock, with a slack within
+2% of that clock's period (0.160 ns on ``core_clk``, 0.222 ns on
+``pixel_clk`` and 0.800 ns on ``tck`` and the scan clocks), and every clock of
+the mode must time at least one compared port. Ports under a path delay
+exception are not compared, and in shift a reset is compared on the stagger
+group where its slack is least, because its paths to the other groups are under
+an exception. The results on the release layout:
+
+==========  ==============  ==============================  ==============================
+mode        ports compared  largest setup difference, view  largest hold difference, view
+                            less flat, slow                 less flat, fast
+==========  ==============  ==============================  ==============================
+functional  255             +0.063 ns (``link_data[59]``    -0.036 ns (``cfg_wdata[29]``
+                            on ``core_clk``)                on ``core_clk``)
+shift       290             +0.071 ns (``scan_in[11]`` on   -0.069 ns (``scan_in[11]`` on
+                            ``scan_clk_2``)                 ``scan_clk_2``)
+==========  ==============  ==============================  ==============================
+
+The 290 ports of the shift mode are every chain's ``scan_in`` and
+``scan_out``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, both resets and the 252
+functional ports that carry the test budget. ``make abstract-check-case`` and
+``make abstract-check-shift-case`` scale one arc by 1.5 in a copy of the slow
+view (the setup of ``link_valid``, and the clock to output of ``scan_out[5]``)
+and must fail on that port.
 
 Clocks
 ------
@@ -164,12 +205,68 @@ What the abstract leaves out
   not appear.
 - The capture and mbist modes. Capture uses the shift mode's port budgets and
   clocks, and mbist the functional mode's, so the chip times them with the
-  shift and functional views; the SDC of each mode is in the hand-off.
+  shift and functional views, except ``scan_enable`` in capture (below). The
+  SDC of each mode is in the hand-off.
 - Power and signal integrity: the views carry no leakage, internal power or
   noise data. The block's power is in the sign-off record.
 - Wiring over the block: the LEF obstructs every layer up to TopMetal1 over
   the whole block, so the chip routes over it on TopMetal2 alone.
 - The scan chain order, which is in ``build/flow/.../base/scan_chains.txt``
   and in the chain table of the integration tables, not in the views.
-- The shift views are built and committed but are not compared against the
-  flat block by ``make abstract-check``.
+- Path delay exceptions at the ports, which a Liberty view cannot hold. The
+  views carry other arcs in their place, or none, as below.
+
+The resets, ``scan_in`` and ``scan_enable`` are bounded by path delay
+exceptions in the block's constraints in some modes. Their bounds, and the arcs
+that the committed views carry for them, which are the same at the slow and the
+fast corner:
+
+================  ==========  ====================================  ==================================
+port              mode        bound in the block's constraints      arcs in the views
+================  ==========  ====================================  ==================================
+``core_rst_n``    functional  8 ns from the port to the             setup against ``core_clk``, no
+                              synchronizer and the test bypass,     hold arc
+                              with the clock latency ignored, no
+                              hold check
+``pixel_rst_n``   functional  8 ns, as ``core_rst_n``               setup against ``pixel_clk``, no
+                                                                    hold arc
+``trst_n``        functional  8 ns, as ``core_rst_n``               setup against ``tck``, no hold arc
+``scan_in``       functional  24 ns from ``tck`` (16 ns outside     setup against ``core_clk``, no
+                              and 8 ns inside) with the clock       hold arc
+                              latency ignored, no hold check
+``core_rst_n``,   shift       16 ns against each scan clock, and    setup and hold against each of
+``pixel_rst_n``               40 ns between stagger groups with     ``scan_clk_0..3``
+                              the clock latency ignored
+``trst_n``        shift       16 ns against ``tck``                 setup and hold against both edges
+                                                                    of ``tck``
+``scan_in``       shift       16 ns against the clock of the        setup and hold against that clock
+                              chain's group
+``scan_enable``   capture     16 ns against each scan clock, and    none
+                              40 ns between stagger groups with
+                              the clock latency ignored
+================  ==========  ====================================  ==================================
+
+In the functional views each of these bounds has become a setup check against
+one clock at the pin, with no hold arc. That check applies only where the chip
+releases the port from a register on the same clock, and for ``pixel_rst_n``
+and ``trst_n`` it allows the whole clock period (11.111 ns and 40 ns) in place
+of 8 ns. A reset driven from any other source, or ``scan_in`` driven from the
+test controller on ``tck``, is timed against nothing through the functional
+views. The chip must apply the bounds of the block's constraints to these
+paths itself (8 ns for each reset and 24 ns from ``tck`` for ``scan_in``, with
+the clock latency ignored and no hold check).
+
+In the shift views the resets are related to all four scan clocks. The chip
+must bound the paths between stagger groups through ``core_rst_n`` and
+``pixel_rst_n`` by 40 ns with the clock latency ignored, as the block does, or
+it times a reset launched on one group against the next group's edge 10 ns
+later. ``trst_n`` and ``scan_in`` carry ordinary arcs at their 16 ns budgets in
+shift, and ``make abstract-check`` compares them with the flat block.
+
+No view carries an arc for ``scan_enable`` or ``test_mode``. Both are held by
+case analysis in the functional and shift modes, and the capture mode, in
+which ``scan_enable`` switches, has no view of its own. ``test_mode`` is static
+under the tester, but the chip must time ``scan_enable`` in capture without the
+views, to the block's budget against each scan clock (at most 16 ns after the
+edge and not before it) and 40 ns between stagger groups with the clock latency
+ignored, as the hand-off's capture SDC states.

@@ -2,7 +2,8 @@ source scripts/handoff/load.tcl
 
 # The reason for an exception or case value is the comment above it in the constraints, within its
 # paragraph. The commands are wrapped to tag each exception with the place that set it, through the
-# exception's own comment field, which write_sdc keeps.
+# exception's own comment field, which write_sdc keeps. The timer reads each calling frame's command
+# as a list, so the wrapper calls through eval and not with {*}.
 proc source_line {} {
     for {set level [expr {[info frame] - 1}]} {$level > 0} {incr level -1} {
         set frame [info frame $level]
@@ -37,7 +38,10 @@ set ::tags {}
 set ::reasons {}
 foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
     rename $command original_$command
-    proc $command {args} [format {original_%1$s {*}$args -comment [reason_tag %1$s]} $command]
+    proc $command {args} [format {
+        set call [concat original_%1$s $args [list -comment [reason_tag %1$s]]]
+        eval $call
+    } $command]
 }
 set ::case_reasons {}
 rename set_case_analysis original_set_case_analysis

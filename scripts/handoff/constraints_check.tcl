@@ -26,24 +26,22 @@ close $stream
 set failures 0
 dict for {key slack} $original {
     if {![dict exists $written $key]} {
-        puts "SDC_CHECK $mode FAIL: $key is [format %.4f $slack] ns with the original constraints and missing"
+        puts "SDC_CHECK $mode $corner FAIL: $key is [format %.4f $slack] ns with the original constraints and missing"
         incr failures
     } elseif {abs([dict get $written $key] - $slack) > 0.001} {
-        puts [format "SDC_CHECK %s FAIL: %s is %.4f ns with the original constraints and %.4f ns with the written" \
-            $mode $key $slack [dict get $written $key]]
+        puts [format "SDC_CHECK %s %s FAIL: %s is %.4f ns with the original constraints and %.4f ns with the written" \
+            $mode $corner $key $slack [dict get $written $key]]
         incr failures
     }
 }
 dict for {key slack} $written {
     if {![dict exists $original $key]} {
-        puts [format "SDC_CHECK %s FAIL: %s is %.4f ns with the written constraints and missing in the original" \
-            $mode $key $slack]
+        puts [format "SDC_CHECK %s %s FAIL: %s is %.4f ns with the written constraints and missing in the original" \
+            $mode $corner $key $slack]
         incr failures
     }
 }
-foreach corner {slow typ fast} {
-    puts [format "SDC_CHECK %s %s: worst setup %.4f ns, worst hold %.4f ns" $mode $corner \
-        [dict get $written "$corner setup worst"] [dict get $written "$corner hold worst"]]
-}
+puts [format "SDC_CHECK %s %s: worst setup %.4f ns, worst hold %.4f ns" $mode $corner \
+    [dict get $written "$corner setup worst"] [dict get $written "$corner hold worst"]]
 if {$failures} { error "$failures slacks of $mode differ from the original constraints" }
-puts "SDC_CHECK $mode PASS: [dict size $original] slacks within 1 ps of the original constraints"
+puts "SDC_CHECK $mode $corner PASS: [dict size $original] slacks within 1 ps of the original constraints"
