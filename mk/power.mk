@@ -8,6 +8,12 @@ SHIFT_IR_RUN = FLOW_HOME=$(FLOW_HOME) SHIFT_IR_DEF=$(SHIFT_IR_DEF) SHIFT_IR_SPEF
 
 .PHONY: shift-ir shift-ir-case
 
+# each rail's currents, which the current density check reads
+SHIFT_IR_CURRENTS = $(SHIFT_IR_DIR)/shift/VDD.current.csv $(SHIFT_IR_DIR)/shift/VSS.current.csv
+
+$(SHIFT_IR_CURRENTS) &: $(SHIFT_IR_DEF) scripts/shift_ir_drop.tcl
+	@$(MAKE) --no-print-directory shift-ir
+
 shift-ir:
 	@test -n "$(SHIFT_IR_LIMIT)" || { echo "no ir_drop_pct in the limits"; exit 1; }
 	@mkdir -p $(SHIFT_IR_DIR)/shift

@@ -8,6 +8,7 @@
 # extract here), SHIFT_IR_LIMIT (percent of the supply), SHIFT_IR_WORK (output folder),
 # SHIFT_IR_FUNC_REPORT (sign-off's report.json, whose functional drop names the heavier load).
 # Prints one SHIFT_IR line a rail and a SHIFT_IR verdict; exits 1 over the limit or when a step fails.
+# Each rail's currents, resistor by resistor, go to NET.current.csv for the current density check.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set limit $::env(SHIFT_IR_LIMIT)
@@ -76,8 +77,9 @@ foreach net {VDD VSS} {
     if {$terminal eq "NULL" || [llength [$terminal getBPins]] == 0} { fail "$net has no pins to take the supply at" }
     set rail [expr {$net eq "VDD" ? $supply : 0.0}]
     set_pdnsim_net_voltage -net $net -voltage $rail
-    file delete $work/$net.voltage.csv
-    analyze_power_grid -net $net -voltage_file $work/$net.voltage.csv -error_file $work/$net.errors.txt
+    file delete $work/$net.voltage.csv $work/$net.current.csv
+    analyze_power_grid -net $net -voltage_file $work/$net.voltage.csv -error_file $work/$net.errors.txt \
+        -enable_em -em_outfile $work/$net.current.csv
     if {![file exists $work/$net.voltage.csv]} { fail "no voltage file for $net" }
     set channel [open $work/$net.voltage.csv]
     gets $channel header
