@@ -146,3 +146,6 @@ include tools/equivalence.mk
 include mk/reports.mk
 include mk/mbist.mk
 include mk/decap.mk
+include mk/density.mk
+include mk/abstract_route.mk
+include mk/index_checks.mk

@@ -811,6 +811,129 @@ module hawkfish_dsc_tb;
     if (early < 2 || late < 2) report($sformatf("the delays of word %0d do not reach two cycles on each side of the write of pixel %0d", hold.word, hold.count - 1));
   endtask
 
+  // damaged and random chunks
+
+  // Nothing predicts the values decoded from damaged data, so each offered
+  // pixel's value is copied into the scoreboard half a cycle before the
+  // monitor takes it. The monitor still checks the flags of the case and the
+  // handshake, and no pixel may be concealed, because every chunk verifies.
+  task automatic accept_decoded_values();
+    forever begin
+      @(negedge pixel_clk);
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        int index = u_pixels.received[s];
+        if (pix_valid[s] !== 1'b1 || index >= u_pixels.expected_count[s] || index >= DEPTH) continue;
+        if ($isunknown(pix_data[30 * s +: 30])) report($sformatf("stripe %0d pixel %0d is unknown: %h", s, index, pix_data[30 * s +: 30]));
+        u_pixels.expected[s][index][29:0] = pix_data[30 * s +: 30];
+        u_pixels.expected[s][index][32] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic check_no_errors(input logic [31:0] values [SLICE_COUNT][6]);
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      if (values[s][COUNTER_ERRORS] != 0) report($sformatf("slice %0d counted %0d chunk errors without link_error", s, values[s][COUNTER_ERRORS]));
+      if (values[s][COUNTER_CONCEAL] != 0) report($sformatf("slice %0d concealed %0d lines without link_error", s, values[s][COUNTER_CONCEAL]));
+    end
+  endtask
+
+  task automatic random_holds();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) return;
+    void'($urandom(seed));
+    u_pixels.hold_percent = 6;
+    u_link.gap_percent = 20;
+    $display("seed %0d: pix_ready held and link_valid dropped at random", seed);
+  endtask
+
+  // the chunk_errors case with link_error low on every word, so its damaged
+  // chunks are decoded and shown as if they were sound
+  task automatic run_unflagged_errors();
+    logic [31:0] values [SLICE_COUNT][6];
+    int cleared = 0;
+
+    load_case("chunk_errors");
+    for (int i = 0; i < u_link.word_count; i++) begin
+      if (u_link.words[i][66]) cleared++;
+      u_link.words[i][66] = 1'b0;
+    end
+    $display("link_error cleared on %0d words", cleared);
+    if (cleared == 0) report("the chunk_errors case carries no link_error to clear");
+
+    // the holds wait for pixels of the sound stream, which damaged data need not reach
+    holds.delete();
+    random_holds();
+    watchdog_ns = 3_000_000;
+    start_bench(0);
+    write_register(IRQ_ENABLE, 32'hF);
+    apply_case_registers();
+    u_pixels.append_case();
+    fork
+      accept_decoded_values();
+    join_none
+    send_case();
+    wait_pixels("unflagged errors");
+    repeat (20) @(posedge core_clk);
+    read_counters(values);
+    show_counters(values);
+    check_own_counters(values);
+    check_no_errors(values);
+    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY);
+    $display("FIGURE cycles %0d", core_cycles);
+  endtask
+
+  function automatic void randomize_link_data();
+    for (int i = 0; i < u_link.word_count; i++) begin
+      u_link.words[i][63:0] = {$urandom, $urandom};
+      u_link.words[i][66] = 1'b0;
+    end
+  endfunction
+
+  // The formats case with random bits in every chunk, under its five parameter
+  // sets, then its two 10-bit pictures again with qp_init and qp_max at 0,
+  // where the largest coded size is 11. Each picture must end before the next
+  // is sent, so a stall names its picture.
+  task automatic run_random_chunks();
+    logic [31:0] values [SLICE_COUNT][6];
+    int wide_pictures [2] = '{0, 3};
+
+    load_case("formats");
+    holds.delete();
+    random_holds();
+    randomize_link_data();
+    watchdog_ns = 3_000_000;
+    start_bench(0);
+    write_register(IRQ_ENABLE, 32'hF);
+    apply_case_registers();
+    fork
+      accept_decoded_values();
+    join_none
+    for (int picture = 0; picture < int'(meta[META_PICTURES]); picture++) begin
+      if (picture > 0) apply_picture_registers(picture);
+      send_picture(picture);
+      wait_pixels($sformatf("random chunks, picture %0d", picture));
+    end
+
+    foreach (wide_pictures[i]) begin
+      int picture = wide_pictures[i];
+      $display("%0t: picture %0d of random bits at QP 0", $realtime, picture);
+      randomize_link_data();
+      stage_picture_registers(picture);
+      write_register(RATE_QP, 32'h0);
+      write_register(CTRL, CTRL_ENABLE | CTRL_APPLY);
+      send_picture(picture);
+      wait_pixels($sformatf("random chunks, picture %0d at QP 0", picture));
+    end
+
+    repeat (20) @(posedge core_clk);
+    read_counters(values);
+    show_counters(values);
+    check_own_counters(values);
+    check_no_errors(values);
+    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY);
+    $display("FIGURE cycles %0d", core_cycles);
+  endtask
+
   // workload
 
   // one queue for all slices, since Verilator mixed up an array of queues
@@ -996,6 +1119,8 @@ module hawkfish_dsc_tb;
       "mbist": run_mbist();
       "mbist_fault": run_mbist_fault();
       "test_mode": run_test_mode();
+      "unflagged_errors": run_unflagged_errors();
+      "random_chunks": run_random_chunks();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
