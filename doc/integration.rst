@@ -196,6 +196,16 @@ functional workload's 166.6 mW, and 1.12% and 1.17% at the shift workload's
 151.7 mW (sign-off run 23 and ``make shift-ir`` on its layout), against the
 block's limit of 1.6%. The supply taps' places are in the integration tables.
 
+Each tap carries 25 to 68 mA of the functional workload's current at 1.25
+times the load. ``make current-density`` holds every grid segment and via
+array of both rails to the technology LEF's current density limits at that
+load. On TopMetal1 the worst tap is at 40% of its limit, the TopVia1 arrays
+under the taps at 26%, the via stacks under the centre taps at 24% and the
+SRAM supply pins' Metal4 at 42%. The highest figure of the grid itself is 91%,
+on the VSS ring's Metal5 beside the north-east VSS tap. The check fails on
+three Metal1 segments of the grid solver at the VSS pins of two cells, which
+the release record describes. The chip's grid sees none of them.
+
 What the abstract leaves out
 ----------------------------
 
@@ -210,7 +220,13 @@ What the abstract leaves out
 - Power and signal integrity: the views carry no leakage, internal power or
   noise data. The block's power is in the sign-off record.
 - Wiring over the block: the LEF obstructs every layer up to TopMetal1 over
-  the whole block, so the chip routes over it on TopMetal2 alone.
+  the whole block, its pins included, so the chip routes over it on
+  TopMetal2 alone. The router still reaches each pin from outside the block
+  on the pin's own layer: ``make abstract-route-check`` places a register
+  outside each of the 301 signal pins in a die 96 um wider and 91 um taller
+  than the block, routes the top from Metal2 to TopMetal2 with the flow's
+  tracks and layer settings, and finds every pin reached, no router or DRC
+  marker at the block edge and no top wire over the block.
 - The scan chain order, which is in ``build/flow/.../base/scan_chains.txt``
   and in the chain table of the integration tables, not in the views.
 - Path delay exceptions at the ports, which a Liberty view cannot hold. The
@@ -248,9 +264,8 @@ port              mode        bound in the block's constraints      arcs in the 
 
 In the functional views each of these bounds has become a setup check against
 one clock at the pin, with no hold arc. That check applies only where the chip
-releases the port from a register on the same clock, and for ``pixel_rst_n``
-and ``trst_n`` it allows the whole clock period (11.111 ns and 40 ns) in place
-of 8 ns. A reset driven from any other source, or ``scan_in`` driven from the
+releases the port from a register on the same clock, and it times the path as
+an ordinary path of that clock, not against the 8 ns bound. A reset driven from any other source, or ``scan_in`` driven from the
 test controller on ``tck``, is timed against nothing through the functional
 views. The chip must apply the bounds of the block's constraints to these
 paths itself (8 ns for each reset and 24 ns from ``tck`` for ``scan_in``, with

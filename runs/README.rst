@@ -11,8 +11,9 @@ run on the layout of run 10, whose worst figures come from the scan input and
 test-mode reset paths that its record explains. Runs 12 to 17 are sign-off's
 slack check on layouts rebuilt by ``make eco``, runs 18, 19 and 21 whole
 sign-off runs on the layout of run 17, and run 23 a whole sign-off run on its
-own layout. Run 24 is the release run from a clean clone, on the same
-layout. Their WNS is the worst over
+own layout. Runs 24 and 26 are the release runs of releases 1.0 and 1.0.1
+from clean clones, on the same layout, and run 25 sign-off's DRC alone with
+the kit's extra rules on that layout. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -44,6 +45,8 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 22   2026-12-24  3       sign-off (branch)      +0.156    0         +0.034     88        0      6.363      global_route_straps.rst
 23   2026-12-24  3       sign-off (PASS)        +0.187    0         +0.046     6         0      6.363      closure_run23.rst
 24   2026-12-24  3       release 1.0 (PASS)     +0.187    0         +0.046     6         0      6.363      release_1_0.rst
+25   2026-12-25  3       sign-off, extra DRC    n/a       n/a       n/a        n/a       0      6.363      release_1_0_1.rst
+26   2026-12-25  3       release 1.0.1 (PASS)   +0.187    0         +0.046     6         0      6.363      release_1_0_1.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run
