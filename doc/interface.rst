@@ -104,48 +104,52 @@ Addresses are byte addresses. RW registers reset to the values shown. The
 parameter registers (0x020 to 0x034) are staged: a write changes nothing until
 ``CTRL.APPLY``.
 
-=======  ==============  ====  ===========  =====================================
-address  name            type  reset        fields
-=======  ==============  ====  ===========  =====================================
-0x000    ID              RO    0x48464443   block identifier
-0x004    CONFIG          RO                 [3:0] SLICE_COUNT, [15:8] rate buffer
-                                            words (128), [31:16] line buffer words
-                                            (512)
-0x010    CTRL            RW    0            [0] ENABLE; [1] APPLY (write 1,
-                                            reads 0); [2] CLEAR (write 1, reads 0)
-0x014    STATUS          RO                 [0] BUSY (a picture is being taken or
-                                            written); [1] ARMED (an applied set
-                                            has not yet been taken by a picture);
-                                            [2] STRAY; [3] FRAMING (a length error
-                                            in the current picture); [15:8] chunk
-                                            words C of the current picture
-0x018    IRQ_STATUS      W1C   0            [0] PICTURE_DONE; [1] CHUNK_ERROR;
-                                            [2] FRAMING; [3] STRAY
-0x01C    IRQ_ENABLE      RW    0            same bits; cfg_irq is high while
-                                            any bit is set in both IRQ_STATUS
-                                            and IRQ_ENABLE
-0x020    PICTURE         RW    0x05A003C0   [10:0] slice width W; [26:16]
-                                            picture height H
-0x024    SLICE           RW    0x00080008   [10:0] slice height; [19:16] bpp
-                                            (6, 7 or 8); [24] 10 bits per
-                                            component when 1, 8 when 0
-0x028    RATE_QP         RW    0x00000806   [3:0] qp_init; [11:8] qp_max
-0x02C    RATE_LOW        RW    0xFD88FDB8   [15:0] rc_lo; [31:16] rc_floor
-                                            (signed)
-0x030    RATE_HIGH       RW    0xFE08FDE8   [15:0] rc_hi; [31:16] rc_hi2
-                                            (signed)
-0x034    RATE_PANIC      RW    0x0000FE28   [15:0] rc_panic (signed)
-0x100    SLICE0_PIXELS   RO    0            pixels written, decoded or concealed
-0x104    SLICE0_CYCLES   RO    0            decode cycles
-0x108    SLICE0_WAITS    RO    0            cycles waiting for the output to
-                                            release a write line
-0x10C    SLICE0_LINES    RO    0            lines written, decoded or concealed
-0x110    SLICE0_ERRORS   RO    0            chunks with link_error on a word
-0x114    SLICE0_CONCEAL  RO    0            lines with a concealed pixel
-=======  ==============  ====  ===========  =====================================
+=======  ===============  ====  ===========  =====================================
+address  name             type  reset        fields
+=======  ===============  ====  ===========  =====================================
+0x000    ID               RO    0x48464443   block identifier
+0x004    CONFIG           RO                 [3:0] SLICE_COUNT, [15:8] rate buffer
+                                             words (128), [31:16] line buffer words
+                                             (512)
+0x010    CTRL             RW    0            [0] ENABLE; [1] APPLY (write 1,
+                                             reads 0); [2] CLEAR (write 1, reads 0)
+0x014    STATUS           RO                 [0] BUSY (a picture is being taken or
+                                             written); [1] ARMED (an applied set
+                                             has not yet been taken by a picture);
+                                             [2] STRAY; [3] FRAMING (a length error
+                                             in the current picture); [4] OVERRUN
+                                             (a slice of the current picture
+                                             overran); [15:8] chunk words C of
+                                             the current picture
+0x018    IRQ_STATUS       W1C   0            [0] PICTURE_DONE; [1] CHUNK_ERROR;
+                                             [2] FRAMING; [3] STRAY; [4] OVERRUN
+0x01C    IRQ_ENABLE       RW    0            same bits; cfg_irq is high while
+                                             any bit is set in both IRQ_STATUS
+                                             and IRQ_ENABLE
+0x020    PICTURE          RW    0x05A003C0   [10:0] slice width W; [26:16]
+                                             picture height H
+0x024    SLICE            RW    0x00080008   [10:0] slice height; [19:16] bpp
+                                             (6, 7 or 8); [24] 10 bits per
+                                             component when 1, 8 when 0
+0x028    RATE_QP          RW    0x00000806   [3:0] qp_init; [11:8] qp_max
+0x02C    RATE_LOW         RW    0xFD88FDB8   [15:0] rc_lo; [31:16] rc_floor
+                                             (signed)
+0x030    RATE_HIGH        RW    0xFE08FDE8   [15:0] rc_hi; [31:16] rc_hi2
+                                             (signed)
+0x034    RATE_PANIC       RW    0x0000FE28   [15:0] rc_panic (signed)
+0x100    SLICE0_PIXELS    RO    0            pixels written, decoded or concealed
+0x104    SLICE0_CYCLES    RO    0            decode cycles
+0x108    SLICE0_WAITS     RO    0            cycles waiting for the output to
+                                             release a write line
+0x10C    SLICE0_LINES     RO    0            lines written, decoded or concealed
+0x110    SLICE0_ERRORS    RO    0            chunks with link_error on a word
+0x114    SLICE0_CONCEAL   RO    0            lines with a concealed pixel
+0x118    SLICE0_OVERRUNS  RO    0            [15:0] slices that overran
+=======  ===============  ====  ===========  =====================================
 
-Slice ``s`` has the same six counters at ``0x100 + 0x20 * s``. Counters are 32
-bits, wrap, and are cleared by reset and by ``CTRL.CLEAR``. Decode cycles
+Slice ``s`` has the same seven counters at ``0x100 + 0x20 * s``. Counters
+wrap and are cleared by reset and by ``CTRL.CLEAR``. The first six are 32 bits,
+and ``OVERRUNS`` is 16 bits, read with zeros above. Decode cycles
 count from each picture's first reconstructed pixel of the slice decoder to its
 last, both included, and output waits count the cycles within that span in
 which the decoder waits for the output to release a write line.
@@ -155,7 +159,12 @@ was taken. The reset values describe a 960 by 1,440 picture at 8 bits per
 pixel and 8 bits per component with slices of 8 lines, and rate thresholds
 that suit that format (specification, "Rate control"). The error counter
 counts chunks with ``link_error`` on a word, including one that ends in a
-length error, and a length error alone is not counted.
+length error, and a length error alone is not counted. The overrun counter
+counts slices that overran (specification, "Slice overrun"). A slice whose
+outcome is a chunk error or lost framing is not counted there, and an overrun
+is not counted as an error. OVERRUN in STATUS and IRQ_STATUS, and the
+counter, are set within 64 core cycles of the overrunning group's parse, not
+counting the cycles that ``WAITS`` counts.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -179,6 +188,27 @@ the bit
 link_error on the last word of a chunk             the chunk fails verification
 link_error and a length error on one word          length error (framing) wins;
                                                    CHUNK_ERROR also set
+overrun and a failed chunk in the same slice,      chunk error: no overrun is
+in either order of arrival                         counted, OVERRUN not set
+overrun and a length error whose verified limit    lost framing: no overrun is
+lies before the slice's end                        counted
+overrun and a length error whose verified limit    overrun counted; the framing
+lies at or after the slice's end                   rule conceals from the next
+                                                   slice's first group at or past
+                                                   the limit
+overrun with a failed chunk in the next slice,     the overrunning slice is
+the chunk that its marks reach                     concealed from its overrunning
+                                                   group; the failure rolls back
+                                                   the next slice only
+overrun in the last slice with the next            the picture ends with the
+picture's link_first right behind it               slice concealed; the next
+                                                   picture starts as usual
+OVERRUN written to IRQ_STATUS in the cycle an      the bit stays set
+overrun sets it
+CLEAR in the cycle of an overrun's increment       the counter reads 0 after
+register access in the first cycle after           as for every register: taken
+core_rst_n ends, to OVERRUNS or STATUS             once the internal reset ends;
+                                                   the counter and OVERRUN read 0
 access in the first cycle after core_rst_n ends    not taken until the internal
                                                    reset ends; then acknowledged
                                                    as usual

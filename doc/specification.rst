@@ -239,7 +239,10 @@ the picture start, of the last word that holds a bit of mux word ``M(g)``::
 
 A pixel is committed, and may be shown, once every chunk of its slice from the
 slice's first chunk to the chunk that holds its group's mark has been verified,
-and it is rolled back when one of those chunks has failed. ``slice_input``
+and it is rolled back when one of those chunks has failed. Every commit test
+also requires the mark to lie before the end of the group's own slice, so a
+group never waits for, or is committed by, a chunk of another slice
+("Slice overrun"). ``slice_input``
 keeps each chunk's result until the commit pointer has passed it, so a failure
 in one slice never changes whether another slice commits. The next line may be predicted from pixels that are not yet
 committed, because its own bits come later in the stream and are rolled back
@@ -263,8 +266,56 @@ in the rate buffer are freed without a read, and words still to come are
 discarded on arrival but counted for the chunk length and verification. A
 slice is decoded only when every pixel of the previous slice is committed or
 concealed, so decoding and concealment never write at the same time. A chunk
-error rolls back groups of its own slice only. A failed chunk that no
+error rolls back groups of its own slice only: a failure is matched only by
+groups of the slice that holds the failed chunk. A failed chunk that no
 group's mark reaches conceals nothing, but it is counted.
+
+Slice overrun
+~~~~~~~~~~~~~
+
+The slice's end is the word ``slice_start_word + slice_height * C`` of its
+column's stream. A slice overruns at the parse of its first group whose mark is
+at or past its end. This can happen in any slice of a picture, when damaged
+data that the link did not flag gives sizes that use up the slice's bits early
+(past its last word the demux supplies zero words). From that group to the end
+of the slice the pixels are concealed, and the next slice decodes from its own
+first word with rate control, the history and the funnels restarted, as after
+a chunk error. The group and the groups after it are never committed, whether
+or not the words that their marks name arrive and verify.
+
+An overrun is counted in the slice decoder's ``OVERRUNS`` counter and sets
+``STATUS.OVERRUN`` and ``IRQ_STATUS.OVERRUN`` (doc/interface.rst), so that the
+chip can tell it from a chunk error. They are set within 64 core cycles of the
+overrunning group's parse, not counting the cycles in which the decoder waits
+for the output to release a write line (the cycles that ``WAITS`` counts). The
+bound holds because at most eight groups (24 pixels) lie between the parse and
+the line writer, which takes a pixel a cycle and changes line at most once in
+24 pixels, and the count passes two registers on its way to the status.
+
+The outcome in a slice is decided by position in the stream, from the slice's
+own record, and not by which event reaches the decoder first:
+
+=============================================  ===============================
+events in one slice                            outcome
+=============================================  ===============================
+a chunk of the slice failed                    chunk error: rolled back from
+                                               the first group whose mark is
+                                               at or after the failed chunk;
+                                               no overrun is counted
+framing lost before the slice's end (the       lost framing: the groups before
+verified limit lies before the end)            the limit are kept, the rest of
+                                               the picture is concealed; no
+                                               overrun is counted
+framing lost at or after the slice's end       overrun in this slice; the
+                                               framing rule applies from the
+                                               next slice on
+groups whose marks lie in the next slice,      the overrun's rollback wins over
+before the verified limit after lost framing   the "kept" rule of "Length
+                                               errors"
+a failed chunk in the next slice               no effect on this slice; it is
+                                               matched by the next slice's
+                                               groups only
+=============================================  ===============================
 
 Length errors
 ~~~~~~~~~~~~~
@@ -277,7 +328,7 @@ Then every column keeps the groups whose mark lies before the end of its last
 complete chunk, conceals from the first group after them to the end of the
 picture, and the router drops words up to the next ``link_first``. A group
 kept in this way is still rolled back when a chunk of its slice up to its mark
-has failed. A
+has failed, and when its slice overran before it ("Slice overrun"). A
 ``link_first`` inside a picture ends that picture in this way and starts the
 next one.
 
@@ -380,6 +431,25 @@ With its source never holding the link and the pixel stream never held, stripe
 ``s`` shows its first pixel (``pix_first``) no earlier than ``3 * W`` core
 cycles and no later than ``3 * W + (s + 1) * C + 96`` core cycles plus 8
 pixel clock cycles after the ``link_first`` word is taken.
+
+Every picture ends. For a picture that the link frames correctly (chunk errors
+and overruns allowed, no length error), with no reset during it and the pixel
+clock running, stripe ``s`` shows its last pixel within
+
+    ``T = 2048 + 64 * L`` core cycles plus ``N + 8 * L + K`` pixel clock cycles
+
+after the picture's last word is taken at the link port. ``N`` is the number of
+the stripe's pixels of the picture not yet taken at that moment, ``L`` the
+number of its lines not yet complete, and ``K`` the number of pixel clock
+cycles after that moment in which the stripe holds a pixel with ``pix_ready``
+low. The terms follow from the units. A column's backlog is at most the rate
+buffer's 128 words, the input queue's 2 and the funnels' 357 bits, about
+8,700 bits, which the fullness floor lets the decoder take at no fewer than
+6 bits per pixel less one group's spread, so at most 1,536 pixels at one a
+core cycle. Concealment writes one pixel a core cycle, and a line change of
+the writer takes at most 64 core cycles. The ring's last lines leave at one
+pixel a pixel clock cycle with at most 8 idle cycles at each line end. A
+picture cut by a reset, or ended by a length error, is exempt.
 
 The supported rate follows from the rate buffer. A column receives one chunk
 every ``SLICE_COUNT`` chunk times and consumes ``W * bpp`` bits per line. With

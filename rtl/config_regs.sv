@@ -39,7 +39,8 @@ module config_regs #(
   input  logic [SLICE_COUNT-1:0] count_wait,
   input  logic [SLICE_COUNT-1:0] count_line,
   input  logic [SLICE_COUNT-1:0] count_error,
-  input  logic [SLICE_COUNT-1:0] count_conceal_line
+  input  logic [SLICE_COUNT-1:0] count_conceal_line,
+  input  logic [SLICE_COUNT-1:0] count_overrun
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4846_4443;
@@ -243,6 +244,16 @@ module config_regs #(
   assign rc_panic = current.rc_panic;
   assign chunk_words = current.chunk_words;
 
+  // slice overruns, kept apart from the first counters and interrupts
+  logic                   overrun_event;
+  logic                   overrun_flag;
+  logic                   overrun_irq;
+  logic                   overrun_irq_enable;
+  logic [SLICE_COUNT-1:0] overrun_staged;
+  logic [15:0]            overrun_count [SLICE_COUNT];
+
+  assign overrun_event = |overrun_staged;
+
   // status and interrupts
   logic       stray_flag;
   logic       framing_flag;
@@ -276,7 +287,37 @@ module config_regs #(
       if (write && select_irq_enable) begin
         irq_enable <= request_data[3:0];
       end
-      cfg_irq <= |(irq_status & irq_enable);
+      cfg_irq <= |(irq_status & irq_enable) | (overrun_irq & overrun_irq_enable);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_staged <= '0;
+      overrun_flag <= 1'b0;
+      overrun_irq <= 1'b0;
+      overrun_irq_enable <= 1'b0;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        overrun_count[s] <= 16'd0;
+      end
+    end else begin
+      overrun_staged <= count_overrun;
+      if (overrun_event) begin
+        overrun_flag <= 1'b1;
+      end else if (picture_take) begin
+        overrun_flag <= 1'b0;
+      end
+      overrun_irq <= (overrun_irq & ~(write & select_irq_status & request_data[4])) | overrun_event;
+      if (write && select_irq_enable) begin
+        overrun_irq_enable <= request_data[4];
+      end
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        if (clear) begin
+          overrun_count[s] <= 16'd0;
+        end else if (overrun_staged[s]) begin
+          overrun_count[s] <= overrun_count[s] + 16'd1;
+        end
+      end
     end
   end
 
@@ -316,6 +357,9 @@ module config_regs #(
           counter_data = counter[s][k];
         end
       end
+      if (counter_range && (request_word[4:3] == 2'(s)) && (request_word[2:0] == 3'(COUNTERS))) begin
+        counter_data = {16'd0, overrun_count[s]};
+      end
     end
   end
 
@@ -325,9 +369,9 @@ module config_regs #(
       10'h000: read_data = BLOCK_ID;
       10'h001: read_data = {16'd512, 8'd128, 4'd0, 4'(SLICE_COUNT)};
       10'h004: read_data = {31'd0, enable};
-      10'h005: read_data = {16'd0, current.chunk_words, 4'd0, framing_flag, stray_flag, armed_flag, busy};
-      10'h006: read_data = {28'd0, irq_status};
-      10'h007: read_data = {28'd0, irq_enable};
+      10'h005: read_data = {16'd0, current.chunk_words, 3'd0, overrun_flag, framing_flag, stray_flag, armed_flag, busy};
+      10'h006: read_data = {27'd0, overrun_irq, irq_status};
+      10'h007: read_data = {27'd0, overrun_irq_enable, irq_enable};
       10'h008: read_data = {5'd0, staged.picture_height, 5'd0, staged.slice_width};
       10'h009: read_data = {7'd0, staged.wide_components, 4'd0, staged.bits_per_pixel, 5'd0, staged.slice_height};
       10'h00A: read_data = {20'd0, staged.qp_max, 4'd0, staged.qp_init};

@@ -198,6 +198,7 @@ module hawkfish_dsc #(
   logic [SLICE_COUNT-1:0] count_line;
   logic [SLICE_COUNT-1:0] count_error;
   logic [SLICE_COUNT-1:0] count_conceal_line;
+  logic [SLICE_COUNT-1:0] count_overrun;
 
   config_regs #(
     .SLICE_COUNT (SLICE_COUNT)
@@ -236,7 +237,8 @@ module hawkfish_dsc #(
     .count_wait         (count_wait),
     .count_line         (count_line),
     .count_error        (count_error | lost_error_event),
-    .count_conceal_line (count_conceal_line)
+    .count_conceal_line (count_conceal_line),
+    .count_overrun      (count_overrun)
   );
 
   // test access port and memory bist control
@@ -296,6 +298,7 @@ module hawkfish_dsc #(
       .count_line         (count_line[s]),
       .count_error        (count_error[s]),
       .count_conceal_line (count_conceal_line[s]),
+      .count_overrun      (count_overrun[s]),
       .pixel_clk          (pixel_clock),
       .pixel_rst_n        (pixel_reset_n),
       .pix_valid          (pix_valid[s]),

@@ -32,6 +32,7 @@ module slice_decoder (
   output logic        count_line,
   output logic        count_error,
   output logic        count_conceal_line,
+  output logic        count_overrun,
 
   input  logic        pixel_clk,
   input  logic        pixel_rst_n,
@@ -54,6 +55,7 @@ module slice_decoder (
   logic [31:0] entry_data;
   logic        entry_ready;
   logic [17:0] slice_start_word;
+  logic [17:0] slice_words;
   logic        slice_done;
   logic        decode_stop;
 
@@ -95,6 +97,7 @@ module slice_decoder (
     .entry_data        (entry_data),
     .entry_ready       (entry_ready),
     .slice_start_word  (slice_start_word),
+    .slice_words       (slice_words),
     .slice_done        (slice_done),
     .verified_words    (verified_words),
     .failure_valid     (failure_valid),
@@ -156,6 +159,7 @@ module slice_decoder (
   logic [2:0][2:0][10:0] group_residuals;
   logic [3:0]            group_qp;
   logic [17:0]           group_mark;
+  logic                  group_overrun;
   logic                  group_slice_first;
   logic                  group_early;
   logic                  group_line_start;
@@ -178,6 +182,7 @@ module slice_decoder (
     .mux_word_2        (mux_word_2),
     .mux_word_take     (mux_word_take),
     .slice_base_word   (slice_base_word),
+    .slice_words       (slice_words),
     .rate_restart      (rate_restart),
     .group_parsed      (group_parsed),
     .group_bits        (group_bits),
@@ -192,6 +197,7 @@ module slice_decoder (
     .group_residuals   (group_residuals),
     .group_qp          (group_qp),
     .group_mark        (group_mark),
+    .group_overrun     (group_overrun),
     .group_slice_first (group_slice_first),
     .group_early       (group_early),
     .group_line_start  (group_line_start),
@@ -227,6 +233,7 @@ module slice_decoder (
   logic        pixel_valid;
   logic [31:0] pixel_data;
   logic [17:0] pixel_mark;
+  logic        pixel_overrun;
   logic        pixel_ready;
   logic        slice_abort;
 
@@ -242,6 +249,7 @@ module slice_decoder (
     .group_residuals   (group_residuals),
     .group_qp          (group_qp),
     .group_mark        (group_mark),
+    .group_overrun     (group_overrun),
     .group_slice_first (group_slice_first),
     .group_early       (group_early),
     .group_line_start  (group_line_start),
@@ -253,6 +261,7 @@ module slice_decoder (
     .pixel_valid       (pixel_valid),
     .pixel_data        (pixel_data),
     .pixel_mark        (pixel_mark),
+    .pixel_overrun     (pixel_overrun),
     .pixel_ready       (pixel_ready),
     .slice_abort       (slice_abort),
     .slice_done        (slice_done)
@@ -286,6 +295,7 @@ module slice_decoder (
     .pixel_valid          (pixel_valid),
     .pixel_data           (pixel_data),
     .pixel_mark           (pixel_mark),
+    .pixel_overrun        (pixel_overrun),
     .pixel_ready          (pixel_ready),
     .slice_abort          (slice_abort),
     .slice_done           (slice_done),
@@ -311,6 +321,7 @@ module slice_decoder (
     .count_wait           (count_wait),
     .count_line           (count_line),
     .count_conceal_line   (count_conceal_line),
+    .count_overrun        (count_overrun),
     .bist_enable          (bist_enable),
     .bist_men             (line_bist_men),
     .bist_wen             (line_bist_wen),

@@ -16,6 +16,7 @@ module slice_entropy (
   input  logic [47:0]           mux_word_2,
   output logic [1:0]            mux_word_take,
   input  logic [17:0]           slice_base_word,
+  input  logic [17:0]           slice_words,
 
   output logic                  rate_restart,
   output logic                  group_parsed,
@@ -32,6 +33,7 @@ module slice_entropy (
   output logic [2:0][2:0][10:0] group_residuals,
   output logic [3:0]            group_qp,
   output logic [17:0]           group_mark,
+  output logic                  group_overrun,
   output logic                  group_slice_first,
   output logic                  group_early,
   output logic                  group_line_start,
@@ -423,6 +425,16 @@ module slice_entropy (
     end
   end
 
+  // a group whose mark would lie past the slice overruns it, and carries the slice's last word
+  // as its mark, so that the slice's own chunk failures and lost framing still come first
+  logic [17:0] fetched_words;
+  logic [17:0] slice_last_offset;
+  logic        overrun;
+
+  assign fetched_words = fetched_bits[23:6];
+  assign slice_last_offset = slice_words - 18'd1;
+  assign overrun = fetched_words >= slice_words;
+
   // residuals, or the history indices in the first residual of each substream
   group_record_t record;
 
@@ -443,7 +455,7 @@ module slice_entropy (
     end
     record.history = parsed_history;
     record.qp = qp;
-    record.mark = slice_base_word + fetched_bits[23:6];
+    record.mark = slice_base_word + (overrun ? slice_last_offset : fetched_words);
     record.slice_first = (group_x == 11'd0) && (group_line == 11'd0);
     record.early = (group_line == 11'd0) && ((group_x == 11'd0) || (group_x == 11'd3));
     record.line_start = (group_x == 11'd0);
@@ -466,9 +478,12 @@ module slice_entropy (
     end
   end
 
+  logic held_overrun;
+
   always_ff @(posedge clk) begin
     if (fullness_phase) begin
       held <= record;
+      held_overrun <= overrun;
     end
   end
 
@@ -476,6 +491,7 @@ module slice_entropy (
   assign group_residuals = held.residuals;
   assign group_qp = held.qp;
   assign group_mark = held.mark;
+  assign group_overrun = held_overrun;
   assign group_slice_first = held.slice_first;
   assign group_early = held.early;
   assign group_line_start = held.line_start;

@@ -17,6 +17,7 @@ module slice_input (
   output logic [31:0] entry_data,
   input  logic        entry_ready,
   output logic [17:0] slice_start_word,
+  output logic [17:0] slice_words,
   input  logic        slice_done,
 
   output logic [17:0] verified_words,
@@ -38,7 +39,6 @@ module slice_input (
 
   localparam int PREFETCH = 4;
 
-  logic [17:0] slice_words;
   logic        lost;
 
   always_ff @(posedge clk or negedge rst_n) begin

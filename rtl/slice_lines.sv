@@ -16,6 +16,7 @@ module slice_lines (
   input  logic             pixel_valid,
   input  logic [31:0]      pixel_data,
   input  logic [17:0]      pixel_mark,
+  input  logic             pixel_overrun,
   output logic             pixel_ready,
   output logic             slice_abort,
   input  logic             slice_done,
@@ -44,6 +45,7 @@ module slice_lines (
   output logic             count_wait,
   output logic             count_line,
   output logic             count_conceal_line,
+  output logic             count_overrun,
 
   input  logic             bist_enable,
   input  logic [3:0]       bist_men,
@@ -131,6 +133,7 @@ module slice_lines (
   logic        held_valid;
   logic [31:0] held_data;
   logic [17:0] held_mark;
+  logic        held_overrun;
   logic [10:0] input_line;
   logic [10:0] input_x;
   logic [10:0] discard_line;
@@ -226,6 +229,7 @@ module slice_lines (
 
   logic       record_trigger;
   logic       held_trigger;
+  logic       overrun_trigger;
   logic       trigger;
   logic       trigger_frame;
   logic       trigger_pred;
@@ -239,6 +243,7 @@ module slice_lines (
   always_comb begin
     record_trigger = 1'b0;
     held_trigger = 1'b0;
+    overrun_trigger = 1'b0;
     trigger_frame = 1'b0;
     stale_pop = 1'b0;
     decode_write = 1'b0;
@@ -256,6 +261,9 @@ module slice_lines (
         trigger_frame = held_frame;
       end else if (held_chunk) begin
         stale_pop = 1'b1;
+      end else if (held_overrun) begin
+        held_trigger = 1'b1;
+        overrun_trigger = 1'b1;
       end else if (!need_record || (record_space && candidates_valid)) begin
         decode_write = 1'b1;
       end
@@ -268,7 +276,7 @@ module slice_lines (
   assign trigger_end = trigger_frame ? picture_height : (trigger_pred ? pred_end_line : write_end_line);
   assign picture_done = (lines_assigned == picture_height) & (~write_busy | write_complete) & idle;
   assign drain_pop = failure_valid & search_fresh & ~hit_any & (framed | picture_done);
-  assign failure_pop = stale_pop | (trigger & ~trigger_frame) | drain_pop;
+  assign failure_pop = stale_pop | (trigger & ~trigger_frame & ~overrun_trigger) | drain_pop;
   assign held_consume = held_discard | decode_write;
   assign pixel_ready = ~slice_abort & (~held_valid | held_consume);
 
@@ -544,6 +552,7 @@ module slice_lines (
       held_valid <= 1'b0;
       held_data <= 32'd0;
       held_mark <= 18'd0;
+      held_overrun <= 1'b0;
       input_line <= 11'd0;
       input_x <= 11'd0;
       discard_line <= 11'd0;
@@ -554,6 +563,7 @@ module slice_lines (
       if (pixel_valid && pixel_ready) begin
         held_data <= pixel_data;
         held_mark <= pixel_mark;
+        held_overrun <= pixel_overrun;
       end
       if (pixel_ready) begin
         held_valid <= pixel_valid;
@@ -1116,6 +1126,7 @@ module slice_lines (
       count_wait <= 1'b0;
       count_line <= 1'b0;
       count_conceal_line <= 1'b0;
+      count_overrun <= 1'b0;
     end else begin
       count_pixel <= (decode_write & (write_x >= write_high))
                    | ((conceal_state == LINE) & conceal_advance & (conceal_x >= write_high));
@@ -1125,6 +1136,7 @@ module slice_lines (
       count_wait <= span_active & write_busy & write_complete & present_output & idle;
       count_line <= (completing | ((conceal_state == LINE) & phase_done)) & ~write_counted;
       count_conceal_line <= conceal_mark & ~picture_start;
+      count_overrun <= overrun_trigger & ~picture_start;
       if (picture_start) begin
         span_active <= 1'b0;
         span_started <= 1'b0;

@@ -14,6 +14,7 @@ module slice_reconstruct #(
   input  logic [2:0][2:0][10:0] group_residuals,
   input  logic [3:0]            group_qp,
   input  logic [17:0]           group_mark,
+  input  logic                  group_overrun,
   input  logic                  group_slice_first,
   input  logic                  group_early,
   input  logic                  group_line_start,
@@ -27,6 +28,7 @@ module slice_reconstruct #(
   output logic                  pixel_valid,
   output logic [31:0]           pixel_data,
   output logic [17:0]           pixel_mark,
+  output logic                  pixel_overrun,
   input  logic                  pixel_ready,
 
   input  logic                  slice_abort,
@@ -99,6 +101,7 @@ module slice_reconstruct #(
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   group_record_t [QUEUE_DEPTH-1:0] queue;
+  logic [QUEUE_DEPTH-1:0]          queue_overrun;
   logic [POINTER_BITS-1:0]         queue_head;
   logic [POINTER_BITS-1:0]         queue_tail;
   logic [POINTER_BITS:0]           queue_count;
@@ -109,6 +112,7 @@ module slice_reconstruct #(
   logic [2:0][2:0][10:0]           g_residuals;
   logic [3:0]                      g_qp;
   logic [17:0]                     g_mark;
+  logic                            g_overrun;
   logic                            g_slice_first;
   logic                            g_early;
   logic                            g_line_start;
@@ -185,6 +189,7 @@ module slice_reconstruct #(
   always_ff @(posedge clk) begin
     if (group_take) begin
       queue[queue_tail] <= incoming;
+      queue_overrun[queue_tail] <= group_overrun;
     end
   end
 
@@ -192,6 +197,7 @@ module slice_reconstruct #(
   assign g_residuals = current.residuals;
   assign g_qp = current.qp;
   assign g_mark = current.mark;
+  assign g_overrun = queue_overrun[queue_head];
   assign g_slice_first = current.slice_first;
   assign g_early = current.early;
   assign g_line_start = current.line_start;
@@ -303,6 +309,7 @@ module slice_reconstruct #(
   logic [2:0][13:0] p_gradient_step;
   logic [2:0]       p_rising;
   logic [17:0]      p_mark;
+  logic             p_overrun;
   logic             p_slice_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,6 +330,7 @@ module slice_reconstruct #(
       p_gradient_step <= next_gradient_step;
       p_rising <= next_rising;
       p_mark <= g_mark;
+      p_overrun <= g_overrun;
       p_slice_first <= g_slice_first && (pixel_index == 2'd0);
     end
   end
@@ -332,6 +340,7 @@ module slice_reconstruct #(
   logic [2:0][10:0] reconstructed;
   logic [31:0]      r_pixel;
   logic [17:0]      r_mark;
+  logic             r_overrun;
   logic             r_slice_first;
 
   assign left = components(r_pixel);
@@ -383,6 +392,7 @@ module slice_reconstruct #(
     if (advance && p_valid) begin
       r_pixel <= stored(reconstructed);
       r_mark <= p_mark;
+      r_overrun <= p_overrun;
       r_slice_first <= p_slice_first;
     end
   end
@@ -390,6 +400,7 @@ module slice_reconstruct #(
   assign pixel_valid = r_pending;
   assign pixel_data = r_pixel;
   assign pixel_mark = r_mark;
+  assign pixel_overrun = r_overrun;
 
   // history entry one stage after the loop
   always_ff @(posedge clk or negedge rst_n) begin
