@@ -149,3 +149,4 @@ include mk/decap.mk
 include mk/density.mk
 include mk/abstract_route.mk
 include mk/index_checks.mk
+include mk/overrun_checks.mk

@@ -439,8 +439,9 @@ clock running, stripe ``s`` shows its last pixel within
     ``T = 2048 + 64 * L`` core cycles plus ``N + 8 * L + K`` pixel clock cycles
 
 after the picture's last word is taken at the link port. ``N`` is the number of
-the stripe's pixels of the picture not yet taken at that moment, ``L`` the
-number of its lines not yet complete, and ``K`` the number of pixel clock
+the stripe's pixels not yet taken at that moment up to the end of the picture,
+those of earlier pictures still waiting included, ``L`` the number of those
+pixels' lines not yet complete, and ``K`` the number of pixel clock
 cycles after that moment in which the stripe holds a pixel with ``pix_ready``
 low. The terms follow from the units. A column's backlog is at most the rate
 buffer's 128 words, the input queue's 2 and the funnels' 357 bits, about

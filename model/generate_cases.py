@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import os
 import random
 import sys
+from typing import NamedTuple
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model.encoder import choose_rate_parameters, default_parameters, encode_picture
 from model.hawkfish_model import (
-    SLICE_COUNT, LinkWord, decode_stream, memory_bist_signature, stored_to_rgb,
+    SLICE_COUNT, LinkWord, decode_slice, decode_stream, mark_of, memory_bist_signature, stored_to_rgb,
 )
 
 FLAG_LINK_NEVER_HELD = 0x1
@@ -17,6 +19,16 @@ FLAG_LINK_ERRORS = 0x2
 HOLD_FOR_COUNTER = 1
 HOLD_FOR_TIME = 2
 HOLD_SWEEP = 3
+HOLD_BACK_TO_BACK = 4
+MARK_RESET = 5
+
+IRQ_PICTURE_DONE = 0x1
+IRQ_CHUNK_ERROR = 0x2
+IRQ_FRAMING = 0x4
+IRQ_STRAY = 0x8
+IRQ_OVERRUN = 0x10
+
+RANDOM_CHUNK_SEEDS = (11, 13, 17, 19, 23, 29, 31, 37)
 
 
 class Case:
@@ -24,6 +36,7 @@ class Case:
         self.name = name
         self.flags = flags
         self.pictures = []
+        self.parameter_sets = []
         self.words = []
         self.holds = []
         self.random = random.Random(name)
@@ -31,13 +44,29 @@ class Case:
     def add_picture(self, parameters, picture):
         encoded = encode_picture(picture, parameters, keep_groups=True)
         self.pictures.append(encoded)
+        self.parameter_sets.append(parameters)
         words = encoded.link_words()
         self.words.extend(words)
         return encoded, words
 
+    # link words of random bits with the framing of a picture, which nothing encodes
+    def add_random_picture(self, parameters, rng):
+        words = []
+        for _ in range(parameters.picture_height * SLICE_COUNT):
+            for n in range(parameters.chunk_words):
+                words.append(LinkWord(rng.getrandbits(64), first=not words, last=n == parameters.chunk_words - 1))
+        self.pictures.append(None)
+        self.parameter_sets.append(parameters)
+        self.words.extend(words)
+        return words
+
+    @property
+    def encoded_pictures(self):
+        return [encoded for encoded in self.pictures if encoded is not None]
+
     def pixels_before(self, picture):
-        return sum(encoded.parameters.slice_width * encoded.parameters.picture_height
-                   for encoded in self.pictures[:picture])
+        return sum(parameters.slice_width * parameters.picture_height
+                   for parameters in self.parameter_sets[:picture])
 
     def add_hold(self, kind, stripe, word, count, cycles=0):
         self.holds.append((kind, stripe, word, count, cycles))
@@ -319,6 +348,7 @@ def case_framing():
         picture = textured(rng, SLICE_COUNT * width, height, 8, 20)
         encoded = encode_picture(picture, parameters, keep_groups=True)
         case.pictures.append(encoded)
+        case.parameter_sets.append(parameters)
         return encoded.link_words()
 
     # clean picture
@@ -374,32 +404,183 @@ def case_framing():
     words[index] = words[index]._replace(data=words[index].data ^ rng.getrandbits(64), last=True, error=True)
     case.words.extend(words)
     case.words.extend(picture_words())
+
+    # Slice 0 of column 0 overruns with marks in the first chunk of slice 1, and an extra link_last in
+    # column 0's chunk of line 1, 2 or 3 puts the verified limit a chunk before the slice's end, at
+    # it, or a chunk past it. Only the last two count the overrun, and in the last the overrunning
+    # group stays concealed although its mark lies before the limit.
+    overrunning = default_parameters(width, height, 2, 8, 8, qp_init=0, qp_max=0)
+    end = overrunning.slice_words
+    for line in (1, 2, 3):
+        _, words = case.add_picture(overrunning, quiet_picture(width, height, 8))
+        start = len(case.words) - len(words)
+        overrun_by_flip(case, start, overrunning, 0, 0, lambda site: end <= site.mark < end + c)
+        index = start + chunk_word_index(overrunning, line, 0, 11)
+        case.words[index] = case.words[index]._replace(last=True)
+        check_overruns(case, len(case.pictures) - 1, [] if line == 1 else [(0, 0)])
+    case.words.extend(picture_words())
     return case
+
+
+def format_parameter_sets():
+    # the last set has qp_init above qp_max, with thresholds that keep the first group's QP, which
+    # only the limit brings down to qp_max
+    rate = choose_rate_parameters(8, 192, 8, 2)
+    return [
+        default_parameters(960, 2, 2, 6, 10),
+        default_parameters(192, 6, 6, 7, 8),
+        default_parameters(480, 3, 1, 8, 8),
+        default_parameters(96, 8, 4, 7, 10),
+        default_parameters(192, 4, 2, 8, 8, qp_init=7, qp_max=4, rc_lo=rate["rc_floor"],
+                           rc_hi=24, rc_hi2=48, rc_panic=96),
+    ]
 
 
 def case_formats():
     case = Case("formats")
     rng = case.random
-    formats = [
-        (default_parameters(960, 2, 2, 6, 10), lambda w, h: textured(rng, w, h, 10, 40)),
-        (default_parameters(192, 6, 6, 7, 8), lambda w, h: textured(rng, w, h, 8, 10)),
-        (default_parameters(480, 3, 1, 8, 8), lambda w, h: band_mix(rng, w, h, 8)),
-        (default_parameters(96, 8, 4, 7, 10), lambda w, h: textured(rng, w, h, 10, 24)),
+    sets = format_parameter_sets()
+    makers = [
+        lambda w, h: textured(rng, w, h, 10, 40),
+        lambda w, h: textured(rng, w, h, 8, 10),
+        lambda w, h: band_mix(rng, w, h, 8),
+        lambda w, h: textured(rng, w, h, 10, 24),
     ]
-    for parameters, make in formats:
+    for parameters, make in zip(sets, makers):
         case.add_picture(parameters, make(SLICE_COUNT * parameters.slice_width, parameters.picture_height))
 
-    # qp_init above qp_max, with thresholds that keep the first group's QP, which only the limit
-    # brings down to qp_max
-    rate = choose_rate_parameters(8, 192, 8, 2)
-    parameters = default_parameters(192, 4, 2, 8, 8, qp_init=7, qp_max=4, rc_lo=rate["rc_floor"],
-                                    rc_hi=24, rc_hi2=48, rc_panic=96)
+    parameters = sets[4]
     encoded, _ = case.add_picture(parameters, textured(rng, SLICE_COUNT * 192, 4, 8, 4))
     for column in encoded.slices:
         for encoded_slice in column:
             first, second = encoded_slice.groups[:2]
             if not parameters.rc_lo <= first.fullness <= parameters.rc_hi or second.qp != parameters.qp_max:
                 raise AssertionError(f"{case.name}: a slice leaves qp_init by another rule than the limit")
+    return case
+
+
+def case_random_chunks(seed):
+    # every link word random and unflagged, under the five sets of the formats case and then the 10-bit
+    # sets 0 and 3 again at QP 0, where the largest coded size is 11
+    case = Case(f"random_chunks/seed_{seed}")
+    sets = format_parameter_sets()
+    sets += [dataclasses.replace(sets[0], qp_init=0, qp_max=0), dataclasses.replace(sets[3], qp_init=0, qp_max=0)]
+    for number, parameters in enumerate(sets):
+        case.add_random_picture(parameters, random.Random(f"random chunks {seed} {number}"))
+    return case
+
+
+# slice overruns
+
+class OverrunSite(NamedTuple):
+    slice_number: int
+    group: int
+    mark: int
+    first_pixel: int
+    groups: list
+
+
+def quiet(width, height, bits_per_component, phase=0):
+    # close to the midpoint, so that a slice fits its chunks at QP 0 with bits to spare
+    middle = 1 << bits_per_component - 1
+    return [[(middle - 2 + (x + 3 * y + phase) % 4,) * 3 for x in range(width)] for y in range(height)]
+
+
+def quiet_picture(width, height, bits_per_component):
+    return join_columns([quiet(width, height, bits_per_component, s) for s in range(SLICE_COUNT)])
+
+
+def column_link_index(parameters, column, word):
+    line, offset = divmod(word, parameters.chunk_words)
+    return chunk_word_index(parameters, line, column, offset)
+
+
+def overrun_by_flip(case, start, parameters, column, slice_number, accept):
+    # One bit of the slice's data is inverted, which the link does not flag. At QP 0 a longer prefix
+    # keeps every later size up, so the slice runs out of bits. The first inversion, in stream order,
+    # that gives an overrun the case accepts is kept.
+    count = parameters.slices_per_column * parameters.slice_words
+    words = [case.words[start + column_link_index(parameters, column, n)].data for n in range(count)]
+    slice_start = slice_number * parameters.slice_words
+    slice_end = slice_start + parameters.slice_words
+    for n in range(slice_start, slice_end):
+        for bit in range(63, -1, -1):
+            trial = words[slice_start:slice_end]
+            trial[n - slice_start] ^= 1 << bit
+            decoded = decode_slice(trial, parameters, slice_start, keep_groups=True)
+            if not decoded.overrun:
+                continue
+            first_pixel = slice_number * parameters.slice_height * parameters.slice_width + 3 * decoded.stop_group
+            site = OverrunSite(slice_number, decoded.stop_group, mark_of(slice_start, decoded.mux_words),
+                               first_pixel, decoded.groups)
+            if accept(site):
+                index = start + column_link_index(parameters, column, n)
+                case.words[index] = case.words[index]._replace(data=trial[n - slice_start])
+                return site
+    raise AssertionError(f"{case.name}: no single inverted bit gives slice {slice_number} of column {column} "
+                         "the overrun that the case needs")
+
+
+def check_overruns(case, picture, expected):
+    # the model must see the overruns where the case put them, and no others
+    result = decode_stream(case.words, case.parameter_sets)
+    found = {(s, j) for s, column in enumerate(result.pictures[picture]) for j in column.overrun_slices}
+    if found != set(expected):
+        raise AssertionError(f"{case.name}: picture {picture} overruns in {sorted(found)}, "
+                             f"the case needs {sorted(expected)}")
+
+
+def case_overruns():
+    case = Case("overruns", FLAG_LINK_ERRORS)
+    rng = case.random
+    width = 192
+    halves = default_parameters(width, 4, 2, 8, 8, qp_init=0, qp_max=0)
+    c = halves.chunk_words
+
+    # Slice 0 of columns 0 and 1 overruns with marks in the first chunk of slice 1. That chunk is
+    # sound in column 0 and fails on its last word in column 1, where the failure must roll back
+    # slice 1 alone.
+    _, words = case.add_picture(halves, quiet_picture(width, 4, 8))
+    start = len(case.words) - len(words)
+    end = halves.slice_words
+    for column in (0, 1):
+        overrun_by_flip(case, start, halves, column, 0, lambda site: end <= site.mark < end + c)
+    corrupt(case.words, start + chunk_word_index(halves, 2, 1, c - 1), rng)
+    check_overruns(case, 0, [(0, 0), (1, 0)])
+
+    # Slice 0 of column 0 overruns and its last word fails, so the chunk error wins. The sweep moves
+    # that word around the write of a pixel eight groups before the first that needs the word, since
+    # up to eight parsed groups wait ahead of the line writer.
+    _, words = case.add_picture(halves, quiet_picture(width, 4, 8))
+    start = len(case.words) - len(words)
+    site = overrun_by_flip(case, start, halves, 0, 0, lambda site: site.mark < end + c)
+    needs_last = [3 * record.index for record in site.groups if record.mark >= end - 1]
+    held_pixel = (needs_last[0] if needs_last else site.first_pixel) - 24
+    rolled_back = [3 * record.index for record in site.groups if record.mark >= end - c]
+    if not rolled_back or rolled_back[0] > held_pixel:
+        raise AssertionError(f"{case.name}: the failure of the overrunning slice's last chunk does not come "
+                             "before the hold")
+    index = start + chunk_word_index(halves, 1, 0, c - 1)
+    corrupt(case.words, index, rng)
+    check_overruns(case, 1, [])
+    case.add_hold(HOLD_SWEEP, 0, index, held_pixel, 4)
+
+    # One slice a column of eight lines. Column 1 overruns in line 4 or 5, and the resets run applies
+    # each reset during the concealment that follows, when every stripe has begun the picture.
+    # Column 2 overruns past the picture's last word, which the next picture's link_first follows in
+    # the next cycle. That picture takes the same set, so that no register write comes between.
+    tall = default_parameters(width, 8, 8, 8, 8, qp_init=0, qp_max=0)
+    _, words = case.add_picture(tall, quiet_picture(width, 8, 8))
+    start = len(case.words) - len(words)
+    pixels = width * tall.picture_height
+    early = overrun_by_flip(case, start, tall, 1, 0, lambda site: 4 * width <= site.first_pixel < 6 * width)
+    overrun_by_flip(case, start, tall, 2, 0, lambda site: site.mark >= tall.slice_words)
+    check_overruns(case, 2, [(1, 0), (2, 0)])
+    case.add_hold(MARK_RESET, 1, start, early.first_pixel, pixels - early.first_pixel)
+    case.add_hold(HOLD_BACK_TO_BACK, SLICE_COUNT - 1, len(case.words) - 1, 0)
+
+    # recovery
+    case.add_picture(tall, quiet_picture(width, 8, 8))
     return case
 
 
@@ -432,6 +613,7 @@ CASES = {
     "framing": case_framing,
     "formats": case_formats,
     "history": case_history,
+    "overruns": case_overruns,
 }
 
 
@@ -451,9 +633,9 @@ def check_reconstruction(case, result):
     # a picture without link errors must decode to the encoder's own reconstruction
     position = [0] * SLICE_COUNT
     for number, encoded in enumerate(case.pictures):
-        parameters = encoded.parameters
+        parameters = case.parameter_sets[number]
         columns = result.pictures[number]
-        clean = not any(column.errors or column.concealed_lines for column in columns)
+        clean = encoded is not None and not any(column.errors or column.concealed_lines for column in columns)
         for s in range(SLICE_COUNT):
             count = parameters.slice_width * parameters.picture_height
             if clean:
@@ -471,7 +653,7 @@ def check_reconstruction(case, result):
 def write_case(case, output):
     folder = os.path.join(output, case.name)
     os.makedirs(folder, exist_ok=True)
-    parameter_sets = [encoded.parameters for encoded in case.pictures]
+    parameter_sets = case.parameter_sets
     result = decode_stream(case.words, parameter_sets)
     check_reconstruction(case, result)
 
@@ -500,6 +682,7 @@ def write_case(case, output):
                    | pixel.red << 20 | pixel.green << 10 | pixel.blue for pixel in stripe], 9)
     write_hex(os.path.join(folder, "counters.hex"),
               [value for counters in result.counters for value in counters], 8)
+    write_hex(os.path.join(folder, "pictures.hex"), picture_outcomes(result), 8)
     write_meta(folder, [
         len(case.words), pixels, first.slice_width, first.picture_height, first.chunk_words,
         first.slice_height, first.bits_per_pixel, first.bits_per_component, len(registers),
@@ -508,23 +691,47 @@ def write_case(case, output):
     return result
 
 
+def picture_outcomes(result):
+    # per picture the interrupts that it raises, then the overruns of each slice column
+    values = []
+    for received, columns in zip(result.received, result.pictures):
+        flags = IRQ_PICTURE_DONE
+        if any(received.error_chunks):
+            flags |= IRQ_CHUNK_ERROR
+        if received.framing_lost:
+            flags |= IRQ_FRAMING
+        if received.stray_words:
+            flags |= IRQ_STRAY
+        if any(column.overruns for column in columns):
+            flags |= IRQ_OVERRUN
+        values.append(flags)
+        values.extend(column.overruns for column in columns)
+    return values
+
+
 def summary_line(case, result):
-    history = sum(record.history_mode for encoded in case.pictures for column in encoded.slices
-                  for encoded_slice in column for record in encoded_slice.groups)
-    low = min(encoded.fullness_low for encoded in case.pictures)
-    high = max(encoded.fullness_high for encoded in case.pictures)
-    spare = min(encoded.spare_bits for encoded in case.pictures)
-    settled_low = min(encoded.settled_window[0] for encoded in case.pictures)
-    settled_high = max(encoded.settled_window[1] for encoded in case.pictures)
-    offset_low = min(encoded.offset_window[0] for encoded in case.pictures)
-    offset_high = max(encoded.offset_window[1] for encoded in case.pictures)
+    encoded_pictures = case.encoded_pictures
     concealed = sum(counters[5] for counters in result.counters)
     errors = sum(counters[4] for counters in result.counters)
-    return (f"{case.name:13s} pictures {len(case.pictures)}  link words {len(case.words):6d}  "
-            f"pixels per stripe {len(result.stripes[0]):6d}  fullness {low} to {high}, "
-            f"settled {settled_low} to {settled_high}  read offset {offset_low} to {offset_high}  "
-            f"spare bits {spare}  errors {errors}  concealed lines {concealed}"
-            + (f"  history groups {history}" if history else ""))
+    overruns = sum(counters[6] for counters in result.counters)
+    line = (f"{case.name:22s} pictures {len(case.pictures)}  link words {len(case.words):6d}  "
+            f"pixels per stripe {len(result.stripes[0]):6d}  ")
+    if encoded_pictures:
+        history = sum(record.history_mode for encoded in encoded_pictures for column in encoded.slices
+                      for encoded_slice in column for record in encoded_slice.groups)
+        low = min(encoded.fullness_low for encoded in encoded_pictures)
+        high = max(encoded.fullness_high for encoded in encoded_pictures)
+        spare = min(encoded.spare_bits for encoded in encoded_pictures)
+        settled_low = min(encoded.settled_window[0] for encoded in encoded_pictures)
+        settled_high = max(encoded.settled_window[1] for encoded in encoded_pictures)
+        offset_low = min(encoded.offset_window[0] for encoded in encoded_pictures)
+        offset_high = max(encoded.offset_window[1] for encoded in encoded_pictures)
+        line += (f"fullness {low} to {high}, settled {settled_low} to {settled_high}  "
+                 f"read offset {offset_low} to {offset_high}  spare bits {spare}  ")
+    line += f"errors {errors}  concealed lines {concealed}  overruns {overruns}"
+    if encoded_pictures and history:
+        line += f"  history groups {history}"
+    return line
 
 
 def write_mbist(output):
@@ -540,10 +747,16 @@ def main():
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("names", nargs="*", help="cases to write (all when none are named)")
     arguments = parser.parse_args()
-    names = arguments.names or list(CASES) + ["mbist"]
+    names = arguments.names or list(CASES) + ["random_chunks", "mbist"]
     for name in names:
         if name == "mbist":
             print(write_mbist(arguments.output))
+            continue
+        if name == "random_chunks":
+            for seed in RANDOM_CHUNK_SEEDS:
+                case = case_random_chunks(seed)
+                result = write_case(case, arguments.output)
+                print(summary_line(case, result))
             continue
         if name not in CASES:
             parser.error(f"unknown case {name}")

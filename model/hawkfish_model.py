@@ -19,6 +19,9 @@ ADDRESS_RATE_PANIC = 0x034
 CTRL_ENABLE = 0x1
 CTRL_APPLY = 0x2
 
+# pixels, decode cycles, waits, lines, errors, concealed lines, overruns
+COUNTER_COUNT = 7
+
 MASK_48 = (1 << MUX_WORD_BITS) - 1
 MASK_64 = (1 << LINK_WORD_BITS) - 1
 
@@ -342,6 +345,7 @@ class SliceResult:
     lines: list
     groups: list = field(default_factory=list)
     stop_group: Optional[int] = None
+    overrun: bool = False
     mux_words: int = 0
     fullness_low: int = 0
     fullness_high: int = 0
@@ -351,7 +355,7 @@ def decode_slice(words, parameters, slice_start_word=0, limit=None, keep_groups=
     bpc = parameters.bits_per_component
     midpoint = midpoint_pixel(bpc)
     tops = [(1 << width) - 1 for width in component_widths(bpc)]
-    capacity = parameters.slice_words * LINK_WORD_BITS // MUX_WORD_BITS
+    slice_end = slice_start_word + parameters.slice_words
     rate = RateControl(parameters)
     funnels = [Funnel(), Funnel(), Funnel()]
     history = ColourHistory()
@@ -376,12 +380,15 @@ def decode_slice(words, parameters, slice_start_word=0, limit=None, keep_groups=
                 wanted.append((k, taken))
                 taken += 1
                 filled[k] += MUX_WORD_BITS
+        # a failure or a framing limit inside the slice comes before an overrun
         mark = mark_of(slice_start_word, taken)
-        if limit is not None and mark >= limit:
+        if limit is not None and limit < slice_end and mark >= limit:
             result.stop_group = g
             break
-        if taken > capacity:
-            raise StreamError(f"group {g} needs mux word {taken - 1}, the slice holds {capacity}")
+        if mark >= slice_end:
+            result.stop_group = g
+            result.overrun = True
+            break
         for k, index in wanted:
             funnels[k].push(mux_word_at(words, index))
 
@@ -456,6 +463,11 @@ class ColumnPicture:
     errors: int = 0
     fullness_low: int = 0
     fullness_high: int = 0
+    overrun_slices: list = field(default_factory=list)
+
+    @property
+    def overruns(self):
+        return len(self.overrun_slices)
 
     @property
     def concealed_lines(self):
@@ -468,7 +480,7 @@ def decode_column(words, parameters, failed_chunks=(), framing_limit=None):
     concealed = []
     fullness_low = 0
     fullness_high = 0
-    conceal_to_end = False
+    overrun_slices = []
     for j in range(parameters.slices_per_column):
         start = j * parameters.slice_words
         first_line = j * parameters.slice_height
@@ -479,17 +491,18 @@ def decode_column(words, parameters, failed_chunks=(), framing_limit=None):
                 limit = chunk_start if limit is None else min(limit, chunk_start)
         if framing_limit is not None:
             limit = framing_limit if limit is None else min(limit, framing_limit)
-        if conceal_to_end:
+
+        # an overrun leaves the next slice to start at its own first word, so the framing limit is
+        # applied slice by slice rather than from the first group past it to the picture's end
+        if framing_limit is not None and framing_limit <= start:
             decoded = SliceResult(lines=[], stop_group=0)
         else:
             decoded = decode_slice(words[start:start + parameters.slice_words], parameters, start, limit)
             fullness_low = min(fullness_low, decoded.fullness_low)
             fullness_high = max(fullness_high, decoded.fullness_high)
+        if decoded.overrun:
+            overrun_slices.append(j)
         stop = parameters.slice_height * width if decoded.stop_group is None else 3 * decoded.stop_group
-        if decoded.stop_group is not None and framing_limit is not None:
-            stop_mark = mark_of(start, decoded.mux_words)
-            if stop_mark >= framing_limit:
-                conceal_to_end = True
         for y in range(parameters.slice_height):
             decoded_line = decoded.lines[y] if y < len(decoded.lines) else []
             line = []
@@ -510,7 +523,7 @@ def decode_column(words, parameters, failed_chunks=(), framing_limit=None):
         for x in range(width):
             if concealed[y][x]:
                 line[x] = lines[y - 1][x] if y > 0 else midpoint
-    return ColumnPicture(lines, concealed, 0, fullness_low, fullness_high)
+    return ColumnPicture(lines, concealed, 0, fullness_low, fullness_high, overrun_slices)
 
 
 @dataclass
@@ -521,6 +534,7 @@ class ReceivedPicture:
     failed_chunks: list
     error_chunks: list
     framing_lost: bool = False
+    stray_words: int = 0
     line: int = 0
     column: int = 0
     position: int = 0
@@ -537,6 +551,7 @@ class StreamResult:
     counters: list
     pictures: list
     stray_words: int = 0
+    received: list = field(default_factory=list)
 
 
 def receive_stream(words, parameter_sets, slice_count=SLICE_COUNT):
@@ -562,6 +577,8 @@ def receive_stream(words, parameter_sets, slice_count=SLICE_COUNT):
             pictures.append(current)
         elif current is None:
             stray += 1
+            if pictures:
+                pictures[-1].stray_words += 1
             continue
 
         picture = current
@@ -599,7 +616,7 @@ def receive_stream(words, parameter_sets, slice_count=SLICE_COUNT):
 def decode_stream(words, parameter_sets, slice_count=SLICE_COUNT):
     pictures, stray = receive_stream(words, parameter_sets, slice_count)
     stripes = [[] for _ in range(slice_count)]
-    counters = [[0] * 6 for _ in range(slice_count)]
+    counters = [[0] * COUNTER_COUNT for _ in range(slice_count)]
     decoded_pictures = []
     for picture in pictures:
         parameters = picture.parameters
@@ -618,8 +635,9 @@ def decode_stream(words, parameter_sets, slice_count=SLICE_COUNT):
             counters[s][3] += parameters.picture_height
             counters[s][4] += column.errors
             counters[s][5] += column.concealed_lines
+            counters[s][6] += column.overruns
         decoded_pictures.append(columns)
-    return StreamResult(stripes, counters, decoded_pictures, stray)
+    return StreamResult(stripes, counters, decoded_pictures, stray, pictures)
 
 
 def memory_bist_signature(rate_buffer_words=256, line_buffer_words=512, line_buffers=4):

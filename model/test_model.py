@@ -5,11 +5,11 @@ import unittest
 from model.encoder import SliceOverflowError, default_parameters, encode_picture, encode_slice
 from model.hawkfish_model import (
     SLICE_COUNT, ColourHistory, LinkWord, PictureParameters, RateControl, StreamError,
-    decode_slice, decode_stream, memory_bist_signature, midpoint_pixel, quantization_levels,
+    decode_slice, decode_stream, mark_of, memory_bist_signature, midpoint_pixel, quantization_levels,
     rgb_to_stored, stored_to_rgb,
 )
 
-checks = {"round trips": 0, "error kinds": 0, "refused inputs": 0}
+checks = {"round trips": 0, "error kinds": 0, "overruns": 0, "refused inputs": 0}
 
 
 def gradient_picture(width, height, bits_per_component, seed, amplitude=6):
@@ -144,7 +144,7 @@ class RoundTrip(unittest.TestCase):
                     self.assertEqual(pixel.line_end, x == parameters.slice_width - 1)
                     self.assertFalse(pixel.concealed)
         pixels = parameters.slice_width * parameters.picture_height
-        self.assertEqual(result.counters[0], [pixels, 0, 0, parameters.picture_height, 0, 0])
+        self.assertEqual(result.counters[0], [pixels, 0, 0, parameters.picture_height, 0, 0, 0])
         checks["round trips"] += 1
         return encoded, result
 
@@ -267,7 +267,7 @@ class Errors(unittest.TestCase):
         for s in range(SLICE_COUNT):
             if s != 1:
                 self.assertEqual(result.stripes[s], self.clean[s])
-        self.assertEqual(result.counters[1], [384, 0, 0, 4, 1, 2])
+        self.assertEqual(result.counters[1], [384, 0, 0, 4, 1, 2, 0])
         checks["error kinds"] += 1
 
     def test_error_on_first_line_of_slice_repeats_the_line_above(self):
@@ -354,6 +354,146 @@ class Errors(unittest.TestCase):
         self.assertEqual(result.stray_words, 2)
         self.assertEqual(stripes_of(result, self.parameters), self.clean)
         checks["error kinds"] += 1
+
+
+class Overruns(unittest.TestCase):
+    # At QP 0 a quiet picture leaves a few hundred bits spare in each slice, and one inverted bit that
+    # lengthens a prefix keeps every later size up, so the slice overruns.
+    def setUp(self):
+        self.parameters = default_parameters(96, 4, 2, 8, 8, qp_init=0, qp_max=0)
+        self.picture = grey_picture(SLICE_COUNT * 96, 4, 8)
+        self.encoded = encode_picture(self.picture, self.parameters, keep_groups=True)
+        self.words = self.encoded.link_words()
+        self.clean = stripes_of(decode_stream(self.words, [self.parameters]), self.parameters)
+
+    def index(self, line, column, offset):
+        return (line * SLICE_COUNT + column) * self.parameters.chunk_words + offset
+
+    def encoded_words(self, parameters):
+        return encode_picture(self.picture, parameters).link_words()
+
+    def overrun_slice_0(self, words, column=0, parameters=None):
+        # First inverted bit of slice 0 that overruns it with a mark in slice 1's first chunk. The
+        # pixels before the overrun are those of the damaged data, which replace the clean ones in the
+        # stripe returned.
+        parameters = parameters or self.parameters
+        c = parameters.chunk_words
+        end = parameters.slice_words
+        for n in range(end):
+            for bit in range(63, -1, -1):
+                index = self.index(n // c, column, n % c)
+                trial = [words[self.index(m // c, column, m % c)].data for m in range(end)]
+                trial[n] ^= 1 << bit
+                decoded = decode_slice(trial, parameters, keep_groups=True)
+                mark = mark_of(0, decoded.mux_words)
+                if decoded.overrun and (end <= mark < end + c or parameters.slices_per_column == 1):
+                    words[index] = words[index]._replace(data=trial[n])
+                    first = 3 * decoded.stop_group
+                    clean = decode_stream(self.encoded_words(parameters), [parameters]).stripes[column]
+                    for m in range(first):
+                        y, x = divmod(m, parameters.slice_width)
+                        red, green, blue = stored_to_rgb(decoded.lines[y][x], parameters.bits_per_component)
+                        clean[m] = clean[m]._replace(red=red, green=green, blue=blue)
+                    self.damaged_groups = decoded.groups
+                    return first, clean
+        self.fail("no inverted bit overruns slice 0")
+
+    def damaged_rollback(self, word):
+        return next(3 * record.index for record in self.damaged_groups if record.mark >= word)
+
+    def expect_concealed(self, stripe, clean, ranges):
+        width = self.parameters.slice_width
+        for n, pixel in enumerate(stripe):
+            y, x = divmod(n, width)
+            if not any(first <= n < last for first, last in ranges):
+                self.assertFalse(pixel.concealed, f"pixel ({x}, {y})")
+                self.assertEqual(pixel, clean[n], f"pixel ({x}, {y})")
+                continue
+            self.assertTrue(pixel.concealed, f"pixel ({x}, {y})")
+            expected = (512, 512, 512) if y == 0 else tuple(stripe[n - width][:3])
+            self.assertEqual(tuple(pixel[:3]), expected, f"pixel ({x}, {y})")
+
+    def test_overrun_conceals_to_the_slice_end(self):
+        words = list(self.words)
+        first, damaged = self.overrun_slice_0(words)
+        result = decode_stream(words, [self.parameters])
+        self.expect_concealed(result.stripes[0], damaged, [(first, 2 * 96)])
+        for s in range(1, SLICE_COUNT):
+            self.assertEqual(result.stripes[s], self.clean[s])
+        lines = 2 - first // 96
+        self.assertEqual(result.counters[0], [384, 0, 0, 4, 0, lines, 1])
+        checks["overruns"] += 1
+
+    def test_failed_chunk_of_the_slice_wins(self):
+        words = list(self.words)
+        _, damaged = self.overrun_slice_0(words)
+        c = self.parameters.chunk_words
+        index = self.index(1, 0, c - 1)
+        words[index] = words[index]._replace(error=True)
+        result = decode_stream(words, [self.parameters])
+        start = self.damaged_rollback(c)
+        self.expect_concealed(result.stripes[0], damaged, [(start, 2 * 96)])
+        self.assertEqual(result.counters[0][4:], [1, 2 - start // 96, 0])
+        checks["overruns"] += 1
+
+    def test_failed_chunk_of_the_next_slice_leaves_the_overrun(self):
+        words = list(self.words)
+        first, damaged = self.overrun_slice_0(words)
+        c = self.parameters.chunk_words
+        index = self.index(2, 0, c - 1)
+        words[index] = words[index]._replace(error=True)
+        result = decode_stream(words, [self.parameters])
+        self.expect_concealed(result.stripes[0], damaged, [(first, 4 * 96)])
+        self.assertEqual(result.counters[0][4:], [1, 4 - first // 96, 1])
+        checks["overruns"] += 1
+
+    def framing_after_overrun(self, line):
+        words = list(self.words)
+        first, damaged = self.overrun_slice_0(words)
+        index = self.index(line, 0, 3)
+        words[index] = words[index]._replace(last=True)
+        result = decode_stream(words + self.words, [self.parameters, self.parameters])
+        for s in range(SLICE_COUNT):
+            self.assertEqual(result.stripes[s][384:], self.clean[s])
+        return first, damaged, [stripe[:384] for stripe in result.stripes], result.counters
+
+    def test_framing_lost_before_the_slice_end(self):
+        first, damaged, stripes, counters = self.framing_after_overrun(1)
+        c = self.parameters.chunk_words
+        start = self.damaged_rollback(c)
+        self.assertLess(start, first)
+        self.expect_concealed(stripes[0], damaged, [(start, 4 * 96)])
+        self.assertEqual(counters[0][6], 0)
+        checks["overruns"] += 1
+
+    def test_framing_lost_at_the_slice_end(self):
+        first, damaged, stripes, counters = self.framing_after_overrun(2)
+        self.expect_concealed(stripes[0], damaged, [(first, 4 * 96)])
+        self.assertEqual(counters[0][6], 1)
+        checks["overruns"] += 1
+
+    def test_framing_lost_past_the_slice_end(self):
+        # slice 1 keeps its groups before the limit, and the overrunning group stays concealed
+        # although its mark lies before the limit too
+        first, damaged, stripes, counters = self.framing_after_overrun(3)
+        c = self.parameters.chunk_words
+        start = first_rolled_back_pixel(self.encoded, 0, 3 * c)
+        self.assertGreater(start, 2 * 96)
+        self.expect_concealed(stripes[0], damaged, [(first, 2 * 96), (start, 4 * 96)])
+        self.assertEqual(counters[0][6], 1)
+        checks["overruns"] += 1
+
+    def test_overrun_past_the_picture(self):
+        parameters = default_parameters(96, 4, 4, 8, 8, qp_init=0, qp_max=0)
+        encoded = encode_picture(self.picture, parameters)
+        words = encoded.link_words()
+        first, damaged = self.overrun_slice_0(words, SLICE_COUNT - 1, parameters)
+        result = decode_stream(words + encoded.link_words(), [parameters, parameters])
+        stripe = result.stripes[SLICE_COUNT - 1]
+        self.expect_concealed(stripe[:384], damaged, [(first, 384)])
+        self.assertFalse(any(pixel.concealed for pixel in stripe[384:]))
+        self.assertEqual([counters[6] for counters in result.counters], [0] * (SLICE_COUNT - 1) + [1])
+        checks["overruns"] += 1
 
 
 class RefusedInputs(unittest.TestCase):

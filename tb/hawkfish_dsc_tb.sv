@@ -26,6 +26,8 @@ module hawkfish_dsc_tb;
   localparam int COUNTER_LINES = 3;
   localparam int COUNTER_ERRORS = 4;
   localparam int COUNTER_CONCEAL = 5;
+  localparam int COUNTER_OVERRUNS = 6;
+  localparam int COUNTERS = 7;
 
   localparam longint FULL_RATE = 1000;
 
@@ -37,10 +39,13 @@ module hawkfish_dsc_tb;
   localparam logic [31:0] IRQ_CHUNK_ERROR = 32'h2;
   localparam logic [31:0] IRQ_FRAMING = 32'h4;
   localparam logic [31:0] IRQ_STRAY = 32'h8;
+  localparam logic [31:0] IRQ_OVERRUN = 32'h10;
+  localparam logic [31:0] IRQ_ALL = 32'h1F;
 
   localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_ARMED = 32'h2;
   localparam logic [31:0] STATUS_STRAY = 32'h4;
+  localparam logic [31:0] STATUS_OVERRUN = 32'h10;
 
   localparam logic [3:0] TAP_IDCODE = 4'h1;
   localparam logic [3:0] TAP_MBIST_CTRL = 4'h4;
@@ -66,6 +71,9 @@ module hawkfish_dsc_tb;
   localparam int HOLD_FOR_COUNTER = 1;
   localparam int HOLD_FOR_TIME = 2;
   localparam int HOLD_SWEEP = 3;
+  localparam int HOLD_BACK_TO_BACK = 4;
+  localparam int MARK_RESET = 5;
+  localparam int PICTURE_DEPTH = 64;
 
   // clocks and resets
 
@@ -217,8 +225,16 @@ module hawkfish_dsc_tb;
   int          picture_register_start [64];
   int          picture_register_count [64];
   bit          has_picture_registers;
-  logic [31:0] model_counters [SLICE_COUNT][6];
+  logic [31:0] model_counters [SLICE_COUNT][COUNTERS];
   bit          has_model_counters;
+
+  // per picture of the case: its first and last link word, the interrupts
+  // that it raises and the overruns of each slice
+  int          case_pictures;
+  int          picture_first_word [PICTURE_DEPTH];
+  int          picture_last_word [PICTURE_DEPTH];
+  logic [31:0] picture_interrupts [PICTURE_DEPTH];
+  int          picture_overruns [PICTURE_DEPTH][SLICE_COUNT];
 
   typedef struct {
     int          kind;
@@ -233,6 +249,10 @@ module hawkfish_dsc_tb;
 
   int          errors = 0;
   int          printed = 0;
+  int          liveness_checked = 0;
+  int          liveness_exempt = 0;
+  real         liveness_worst = 0;
+  string       liveness_worst_text = "none";
   longint      core_cycles = 0;
   realtime     first_edge_time = -1;
   realtime     watchdog_ns = 2_000_000;
@@ -251,6 +271,11 @@ module hawkfish_dsc_tb;
 
   task automatic finish_run();
     #1;
+    if (liveness_checked > 0) begin
+      $display("liveness: %0d picture stripes checked, %0d pictures left out, largest share of the bound %0.3f (%s)",
+               liveness_checked, liveness_exempt, liveness_worst, liveness_worst_text);
+      $display("FIGURE liveness_bound_permille %0d", longint'($ceil(1000.0 * liveness_worst)));
+    end
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -274,6 +299,105 @@ module hawkfish_dsc_tb;
     finish_run();
   end
 
+  // liveness
+
+  // Every picture that the link frames correctly must end on each stripe
+  // within the specification's bound, counted from the core cycle in which its
+  // last word is taken. A picture with a length error, or with a core or pixel
+  // reset between its link_first and its end, is left out.
+  localparam longint LIVENESS_CYCLES = 2048;
+  localparam longint LIVENESS_LINE_CYCLES = 64;
+  localparam longint LIVENESS_LINE_PIXEL_CYCLES = 8;
+
+  int      reset_events = 0;
+  int      picture_reset_stamp [PICTURE_DEPTH];
+
+  always @(negedge core_rst_n or negedge pixel_rst_n) reset_events++;
+
+  initial begin
+    forever begin
+      @(u_link.word_taken);
+      liveness_word(u_link.taken_index, u_link.edge_time);
+    end
+  end
+
+  task automatic liveness_word(input int index, input realtime taken_time);
+    if (index < 0) return;
+    for (int p = 0; p < case_pictures; p++) begin
+      if (index == picture_first_word[p]) picture_reset_stamp[p] = reset_events;
+      if (index != picture_last_word[p]) continue;
+      if ((picture_interrupts[p] & IRQ_FRAMING) != 0 || picture_reset_stamp[p] != reset_events) begin
+        liveness_exempt++;
+        continue;
+      end
+      fork
+        automatic int picture = p;
+        liveness_picture(picture, taken_time);
+      join_none
+    end
+  endtask
+
+  task automatic liveness_picture(input int picture, input realtime taken_time);
+    int copy = u_pixels.latest_copy(picture);
+    if (copy < 0) return;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      fork
+        automatic int stripe = s;
+        liveness_stripe(picture, copy, stripe, taken_time, reset_events);
+      join_none
+    end
+  endtask
+
+  task automatic liveness_stripe(input int picture, input int copy, input int s, input realtime taken_time, input int stamp);
+    int      last = u_pixels.copy_start[copy] + u_pixels.copy_count[copy];
+    int      untaken = last - u_pixels.received[s];
+    int      lines = 0;
+    longint  held = 0;
+    realtime pixel_ns = scan_clocks ? core_period : pixel_period;
+    realtime bound;
+    realtime elapsed;
+    real     share;
+
+    if (untaken <= 0) begin
+      liveness_checked++;
+      return;
+    end
+
+    // lines still open up to the picture's end, earlier pictures' included
+    for (int k = 0; k <= copy; k++) begin
+      int start = u_pixels.copy_start[k];
+      int stop = start + u_pixels.copy_count[k];
+      if (stop <= u_pixels.received[s]) continue;
+      if (start < u_pixels.received[s]) start = u_pixels.received[s];
+      lines += (stop - start + u_pixels.copy_width[k] - 1) / u_pixels.copy_width[k];
+    end
+
+    forever begin
+      bound = real'(LIVENESS_CYCLES + LIVENESS_LINE_CYCLES * lines) * core_period
+            + real'(longint'(untaken) + LIVENESS_LINE_PIXEL_CYCLES * lines + held) * pixel_ns;
+      if (reset_events != stamp) begin
+        liveness_exempt++;
+        return;
+      end
+      if (u_pixels.received[s] >= last) break;
+      if ($realtime - taken_time > bound + pixel_ns) begin
+        report($sformatf("liveness: stripe %0d has not ended picture %0d within %0.1f ns of its last word (%0d pixels and %0d lines then open, %0d held cycles)", s, picture, bound, untaken, lines, held));
+        return;
+      end
+      @(posedge pixel_clk);
+      if (pix_valid[s] === 1'b1 && pix_ready[s] === 1'b0) held++;
+    end
+    elapsed = u_pixels.take_time[s] - taken_time;
+    share = elapsed / bound;
+    liveness_checked++;
+    if (elapsed > bound) report($sformatf("liveness: stripe %0d ended picture %0d %0.1f ns after its last word, the bound is %0.1f ns", s, picture, elapsed, bound));
+    if (share > liveness_worst) begin
+      liveness_worst = share;
+      liveness_worst_text = $sformatf("picture %0d of case %s, stripe %0d: %0.1f of %0.1f ns, %0d pixels and %0d lines open, %0d held cycles",
+                                      picture, case_folder, s, elapsed, bound, untaken, lines, held);
+    end
+  endtask
+
   // case files
 
   function automatic string case_file(input string name);
@@ -289,7 +413,7 @@ module hawkfish_dsc_tb;
 
   task automatic load_case(input string name);
     logic [43:0] buffer [REGISTER_DEPTH];
-    logic [31:0] counter_buffer [SLICE_COUNT * 6];
+    logic [31:0] counter_buffer [SLICE_COUNT * COUNTERS];
     int total;
 
     case_folder = {"tests/cases/", name};
@@ -320,15 +444,17 @@ module hawkfish_dsc_tb;
     if (has_model_counters) begin
       $readmemh(case_file("counters.hex"), counter_buffer);
       for (int s = 0; s < SLICE_COUNT; s++) begin
-        for (int k = 0; k < 6; k++) model_counters[s][k] = counter_buffer[6 * s + k];
+        for (int k = 0; k < COUNTERS; k++) model_counters[s][k] = counter_buffer[COUNTERS * s + k];
       end
     end
 
     load_holds();
     if (int'(meta[META_WORDS]) > 0) u_link.load(case_file("link.hex"), int'(meta[META_WORDS]));
+    u_pixels.generation++;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       if (int'(meta[META_PIXELS]) > 0) u_pixels.load_stripe(case_file($sformatf("expect_%0d.hex", s)), s, int'(meta[META_PIXELS]));
     end
+    load_pictures();
     $display("case %s: %0d link words, %0d pixels a stripe, W %0d H %0d C %0d, slice height %0d, %0d bpp, %0d bpc, %0d pictures",
              name, meta[META_WORDS], meta[META_PIXELS], meta[META_WIDTH], meta[META_HEIGHT], meta[META_CHUNK],
              meta[META_SLICE_HEIGHT], meta[META_BPP], meta[META_BPC], meta[META_PICTURES]);
@@ -351,6 +477,34 @@ module hawkfish_dsc_tb;
       holds.push_back(hold);
     end
   endtask
+
+  // picture outcomes, one line of interrupts and then one of overruns a slice
+  task automatic load_pictures();
+    logic [31:0] buffer [PICTURE_DEPTH * (SLICE_COUNT + 1)];
+    case_pictures = int'(meta[META_PICTURES]);
+    if (case_pictures > PICTURE_DEPTH) begin
+      report($sformatf("case holds %0d pictures, more than the bench's %0d", case_pictures, PICTURE_DEPTH));
+      case_pictures = PICTURE_DEPTH;
+    end
+    for (int i = 0; i < PICTURE_DEPTH * (SLICE_COUNT + 1); i++) buffer[i] = 'x;
+    if (case_pictures > 0) begin
+      if (!file_exists(case_file("pictures.hex"))) report($sformatf("%s is missing", case_file("pictures.hex")));
+      else $readmemh(case_file("pictures.hex"), buffer);
+    end
+    for (int p = 0; p < case_pictures; p++) begin
+      picture_first_word[p] = u_link.picture_start(p);
+      picture_last_word[p] = u_link.picture_start(p + 1) - 1;
+      picture_interrupts[p] = buffer[(SLICE_COUNT + 1) * p];
+      if ($isunknown(picture_interrupts[p])) report($sformatf("%s has no line for picture %0d", case_file("pictures.hex"), p));
+      for (int s = 0; s < SLICE_COUNT; s++) picture_overruns[p][s] = int'(buffer[(SLICE_COUNT + 1) * p + 1 + s]);
+    end
+  endtask
+
+  function automatic logic [31:0] case_interrupts();
+    logic [31:0] value = 0;
+    for (int p = 0; p < case_pictures; p++) value |= picture_interrupts[p];
+    return value;
+  endfunction
 
   // resets
 
@@ -456,6 +610,13 @@ module hawkfish_dsc_tb;
     foreach (entries[i]) u_registers.write(entries[i][43:32], entries[i][31:0]);
   endtask
 
+  // the writes of the set that a picture takes, for a picture sent out of turn
+  task automatic apply_picture_set(input int picture);
+    int source = picture;
+    while (source > 0 && has_picture_registers && picture_register_count[source] == 0) source--;
+    apply_picture_registers(source);
+  endtask
+
   // the same writes without CTRL, so nothing is armed
   task automatic stage_picture_registers(input int picture);
     logic [43:0] entries [$];
@@ -465,22 +626,22 @@ module hawkfish_dsc_tb;
     end
   endtask
 
-  task automatic read_counters(output logic [31:0] values [SLICE_COUNT][6]);
+  task automatic read_counters(output logic [31:0] values [SLICE_COUNT][COUNTERS]);
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      for (int k = 0; k < 6; k++) u_registers.read(counter_address(s, k), values[s][k]);
+      for (int k = 0; k < COUNTERS; k++) u_registers.read(counter_address(s, k), values[s][k]);
     end
   endtask
 
-  task automatic show_counters(input logic [31:0] values [SLICE_COUNT][6]);
+  task automatic show_counters(input logic [31:0] values [SLICE_COUNT][COUNTERS]);
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      $display("slice %0d counters: pixels %0d cycles %0d waits %0d lines %0d errors %0d concealed lines %0d",
-               s, values[s][0], values[s][1], values[s][2], values[s][3], values[s][4], values[s][5]);
+      $display("slice %0d counters: pixels %0d cycles %0d waits %0d lines %0d errors %0d concealed lines %0d overruns %0d",
+               s, values[s][0], values[s][1], values[s][2], values[s][3], values[s][4], values[s][5], values[s][6]);
     end
   endtask
 
   // cycles and waits only for consistency, since the model is not cycle-true
-  task automatic check_model_counters(input logic [31:0] values [SLICE_COUNT][6]);
-    string names [6] = '{"pixels", "decode cycles", "waits", "lines", "errors", "concealed lines"};
+  task automatic check_model_counters(input logic [31:0] values [SLICE_COUNT][COUNTERS]);
+    string names [COUNTERS] = '{"pixels", "decode cycles", "waits", "lines", "errors", "concealed lines", "overruns"};
     if (!has_model_counters) begin
       report($sformatf("%s is missing", case_file("counters.hex")));
       return;
@@ -495,14 +656,14 @@ module hawkfish_dsc_tb;
   endtask
 
   // concealed pixels count without a decode cycle, so the bound skips slices with concealment
-  task automatic check_counter_consistency(input int s, input logic [31:0] value [6]);
+  task automatic check_counter_consistency(input int s, input logic [31:0] value [COUNTERS]);
     if (value[COUNTER_WAITS] > value[COUNTER_CYCLES]) report($sformatf("slice %0d waits %0d exceed its decode cycles %0d", s, value[COUNTER_WAITS], value[COUNTER_CYCLES]));
     else if (value[COUNTER_ERRORS] == 0 && value[COUNTER_CONCEAL] == 0 && value[COUNTER_PIXELS] > value[COUNTER_CYCLES] - value[COUNTER_WAITS])
       report($sformatf("slice %0d reconstructed %0d pixels in %0d decode cycles less %0d waits", s, value[COUNTER_PIXELS], value[COUNTER_CYCLES], value[COUNTER_WAITS]));
   endtask
 
   // pixels per 1000 decode cycles less waits, over slices first to last
-  function automatic longint decode_rate(input logic [31:0] values [SLICE_COUNT][6], input int first, input int last);
+  function automatic longint decode_rate(input logic [31:0] values [SLICE_COUNT][COUNTERS], input int first, input int last);
     longint pixels = 0;
     longint cycles = 0;
     for (int s = first; s <= last; s++) begin
@@ -516,7 +677,7 @@ module hawkfish_dsc_tb;
     return (1000 * pixels) / cycles;
   endfunction
 
-  task automatic check_own_counters(input logic [31:0] values [SLICE_COUNT][6]);
+  task automatic check_own_counters(input logic [31:0] values [SLICE_COUNT][COUNTERS]);
     for (int s = 0; s < SLICE_COUNT; s++) begin
       if (values[s][COUNTER_PIXELS] !== 32'(u_pixels.pixels[s])) report($sformatf("slice %0d pixel counter is %0d, stripe %0d delivered %0d", s, values[s][COUNTER_PIXELS], s, u_pixels.pixels[s]));
       if (values[s][COUNTER_LINES] !== 32'(u_pixels.lines[s])) report($sformatf("slice %0d line counter is %0d, stripe %0d delivered %0d lines", s, values[s][COUNTER_LINES], s, u_pixels.lines[s]));
@@ -576,12 +737,45 @@ module hawkfish_dsc_tb;
   task automatic send_range(input int first, input int last);
     int next = first;
     foreach (holds[i]) begin
-      if (holds[i].kind == HOLD_SWEEP || holds[i].word < next || holds[i].word > last) continue;
+      if (holds[i].kind == HOLD_SWEEP || holds[i].kind == MARK_RESET || holds[i].word < next || holds[i].word > last) continue;
       if (holds[i].word > next) u_link.send(next, holds[i].word - 1);
-      hold_link(holds[i]);
+      if (holds[i].kind == HOLD_BACK_TO_BACK) send_back_to_back(holds[i].word);
+      else hold_link(holds[i]);
       next = holds[i].word;
     end
     if (next <= last) u_link.send(next, last);
+  endtask
+
+  // A picture's last word and the next picture's link_first go in consecutive
+  // cycles, and the words behind that link_first must wait for PICTURE_DONE.
+  // The last word waits until the pictures before have been shown, so that
+  // PICTURE_DONE can only come from its own picture.
+  task automatic send_back_to_back(input int word);
+    int copy = u_pixels.latest_copy(u_link.picture_of(word));
+    int shown = copy < 0 ? 0 : u_pixels.copy_start[copy];
+    realtime start = $realtime;
+    bit reached;
+    do begin
+      @(posedge core_clk);
+      reached = 1;
+      for (int s = 0; s < SLICE_COUNT; s++) reached &= u_pixels.received[s] >= shown;
+    end while (!reached && $realtime - start < stall_limit_ns);
+    write_register(IRQ_STATUS, IRQ_PICTURE_DONE);
+    write_register(IRQ_ENABLE, IRQ_PICTURE_DONE);
+    u_link.no_gap_from = word;
+    u_link.no_gap_to = word + 1;
+    fork
+      begin
+        realtime wait_start = $realtime;
+        while (u_link.taken_index < word + 1 && $realtime - wait_start < stall_limit_ns) @(posedge core_clk);
+        #1;
+        if (u_link.take_cycle[word + 1] != u_link.take_cycle[word] + 1)
+          report($sformatf("link_first word %0d taken %0d cycles after word %0d, the last of the picture before it", word + 1, u_link.take_cycle[word + 1] - u_link.take_cycle[word], word));
+        u_link.no_gap_from = -1;
+        u_link.no_gap_to = -1;
+      end
+      check_held_link_first(word + 1);
+    join_none
   endtask
 
   // link_first after a rollback at the picture end
@@ -593,8 +787,8 @@ module hawkfish_dsc_tb;
       #1;
     end
     done_cycle = u_link.cycle;
-    while (u_link.taken <= first + 2 && $realtime - start < stall_limit_ns) @(posedge core_clk);
-    write_register(IRQ_ENABLE, 32'hF);
+    while (u_link.taken_index < first + 2 && $realtime - start < stall_limit_ns) @(posedge core_clk);
+    write_register(IRQ_ENABLE, IRQ_ALL);
     $display("%0t: link_first word %0d taken in cycle %0d, PICTURE_DONE in cycle %0d, the second word behind it in cycle %0d",
              $realtime, first, u_link.take_cycle[first], done_cycle, u_link.take_cycle[first + 2]);
     if (cfg_irq !== 1'b1) report($sformatf("no PICTURE_DONE after the rollback at the end of the picture before word %0d", first));
@@ -620,7 +814,7 @@ module hawkfish_dsc_tb;
       // the next picture's words must then wait behind its link_first word
       // until PICTURE_DONE
       if (hold.word + 3 < u_link.word_count && u_link.picture_start(picture + 1) == hold.word + 1) begin
-        write_register(IRQ_STATUS, 32'hF);
+        write_register(IRQ_STATUS, IRQ_ALL);
         write_register(IRQ_ENABLE, IRQ_PICTURE_DONE);
         fork
           check_held_link_first(hold.word + 1);
@@ -650,31 +844,79 @@ module hawkfish_dsc_tb;
     read_register(IRQ_STATUS, value);
     if ((value & required) != required) report($sformatf("IRQ_STATUS is 0x%08h, bits 0x%08h should be set", value, required));
     if ((value & forbidden) != 0) report($sformatf("IRQ_STATUS is 0x%08h, bits 0x%08h should be clear", value, forbidden));
-    if (cfg_irq !== |(value[3:0])) report($sformatf("cfg_irq is %b with IRQ_STATUS 0x%08h and every interrupt enabled", cfg_irq, value));
+    if (cfg_irq !== |(value & IRQ_ALL)) report($sformatf("cfg_irq is %b with IRQ_STATUS 0x%08h and every interrupt enabled", cfg_irq, value));
+
+    // each set bit alone raises cfg_irq, and the clear ones together do not
+    for (int b = 0; b < 5; b++) begin
+      if (!value[b]) continue;
+      write_register(IRQ_ENABLE, 32'h1 << b);
+      @(posedge core_clk);
+      if (cfg_irq !== 1'b1) report($sformatf("cfg_irq is %b with IRQ_STATUS 0x%08h and IRQ_ENABLE 0x%08h", cfg_irq, value, 32'h1 << b));
+    end
+    write_register(IRQ_ENABLE, IRQ_ALL & ~value);
+    @(posedge core_clk);
+    if (cfg_irq !== 1'b0) report($sformatf("cfg_irq is %b with IRQ_STATUS 0x%08h and IRQ_ENABLE 0x%08h", cfg_irq, value, IRQ_ALL & ~value));
+    write_register(IRQ_ENABLE, IRQ_ALL);
     write_register(IRQ_STATUS, value);
     read_register(IRQ_STATUS, value);
-    if (value[3:0] != 0) report($sformatf("IRQ_STATUS is 0x%08h after writing ones to clear it", value));
+    if ((value & IRQ_ALL) != 0) report($sformatf("IRQ_STATUS is 0x%08h after writing ones to clear it", value));
     @(posedge core_clk);
     if (cfg_irq !== 1'b0) report("cfg_irq stays high after IRQ_STATUS was cleared");
   endtask
 
+  // The chunk_errors runs go on with the overruns case, after a CLEAR, so
+  // that the counters again count from zero as the case's do.
   task automatic run_case(input string name);
-    logic [31:0] values [SLICE_COUNT][6];
     int seed;
     bit seeded = $value$plusargs("seed=%d", seed);
 
+    if (seeded) void'($urandom(seed));
+    watchdog_ns = 3_000_000;
+    start_bench(0);
+    play_case(name, seeded, seed);
+    if (name == "chunk_errors") begin
+      write_register(CTRL, CTRL_ENABLE | CTRL_CLEAR);
+      play_case("overruns", seeded, seed);
+      check_cleared_counters();
+    end
+    $display("FIGURE cycles %0d", core_cycles);
+  endtask
+
+  // STATUS.OVERRUN shows whether a slice of the last picture overran, until
+  // the next picture starts
+  task automatic check_status_overrun(input int picture);
+    logic [31:0] value;
+    read_register(STATUS, value);
+    if (value[4] !== ((picture_interrupts[picture] & IRQ_OVERRUN) != 0))
+      report($sformatf("STATUS is 0x%08h after picture %0d of case %s, which %s", value, picture, case_folder, (picture_interrupts[picture] & IRQ_OVERRUN) != 0 ? "overran" : "did not overrun"));
+  endtask
+
+  // CLEAR with nothing decoding leaves every counter at 0, overruns included
+  task automatic check_cleared_counters();
+    logic [31:0] values [SLICE_COUNT][COUNTERS];
+    write_register(CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    read_counters(values);
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (values[s][k] !== 32'h0) report($sformatf("slice %0d counter %0d reads %0d after CLEAR", s, k, values[s][k]));
+      end
+    end
+  endtask
+
+  task automatic play_case(input string name, input bit seeded, input int seed);
+    logic [31:0] values [SLICE_COUNT][COUNTERS];
+    logic [31:0] raised;
+
     load_case(name);
     if (seeded) begin
-      void'($urandom(seed));
       u_pixels.hold_percent = 6;
-      if (!meta[META_FLAGS][0]) u_link.gap_percent = 20;
+      u_link.gap_percent = meta[META_FLAGS][0] ? 0 : 20;
       if (meta[META_FLAGS][0]) $display("seed %0d: pix_ready held at random", seed);
       else $display("seed %0d: pix_ready held and link_valid dropped at random", seed);
     end
-    watchdog_ns = 3_000_000;
-    start_bench(0);
-    write_register(IRQ_ENABLE, 32'hF);
+    write_register(IRQ_ENABLE, IRQ_ALL);
     apply_case_registers();
+    u_pixels.clear_counts();
     u_pixels.append_case();
     fork
       send_case();
@@ -694,24 +936,17 @@ module hawkfish_dsc_tb;
     show_counters(values);
     check_model_counters(values);
     if (name == "flat_busy" && !seeded) check_slice_rates(values);
-    if (!meta[META_FLAGS][1]) begin
-      check_own_counters(values);
-      check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY);
-    end else if (name == "framing") begin
-      check_interrupts(IRQ_PICTURE_DONE | IRQ_FRAMING, 0);
-    end else if (name == "chunk_errors") begin
-      check_interrupts(IRQ_PICTURE_DONE | IRQ_CHUNK_ERROR, IRQ_FRAMING);
-    end else begin
-      check_interrupts(IRQ_PICTURE_DONE, 0);
-    end
+    if (!meta[META_FLAGS][1]) check_own_counters(values);
+    raised = case_interrupts();
+    check_interrupts(raised, IRQ_ALL & ~raised);
+    check_status_overrun(case_pictures - 1);
     foreach (holds[i]) begin
       if (holds[i].kind == HOLD_SWEEP) sweep_rollback(holds[i]);
     end
-    $display("FIGURE cycles %0d", core_cycles);
   endtask
 
   // full rate on every slice
-  task automatic check_slice_rates(input logic [31:0] values [SLICE_COUNT][6]);
+  task automatic check_slice_rates(input logic [31:0] values [SLICE_COUNT][COUNTERS]);
     for (int s = 0; s < SLICE_COUNT; s++) begin
       longint rate = decode_rate(values, s, s);
       $display("FIGURE %s_slice_%0d_pixels_per_kcycle %0d", test_name, s, rate);
@@ -762,11 +997,15 @@ module hawkfish_dsc_tb;
     longint latest;
     logic [31:0] base;
     logic [31:0] value;
+    logic [31:0] overruns [SLICE_COUNT];
+    int passes = 0;
 
     // random holds would move the write from one pass to the next
-    apply_picture_registers(picture);
+    apply_picture_set(picture);
     u_link.gap_percent = 0;
     u_pixels.hold_percent = 0;
+    for (int s = 0; s < SLICE_COUNT; s++) read_register(counter_address(s, COUNTER_OVERRUNS), overruns[s]);
+    write_register(IRQ_STATUS, IRQ_ALL);
 
     // word held
     read_register(counter_address(hold.stripe, COUNTER_PIXELS), base);
@@ -778,7 +1017,8 @@ module hawkfish_dsc_tb;
       read_register(counter_address(hold.stripe, COUNTER_PIXELS), value);
       upper = u_registers.last_request_cycle;
     end while (value - base < hold.count && $realtime - u_link.last_take_time < stall_limit_ns);
-    if (value - base < hold.count) report($sformatf("slice %0d never wrote pixel %0d of picture %0d while word %0d was held", hold.stripe, hold.count - 1, picture, hold.word));
+    if (value - base < hold.count) report($sformatf("slice %0d wrote %0d pixels of picture %0d while word %0d was held, not pixel %0d", hold.stripe, value - base, picture, hold.word, hold.count - 1));
+    passes++;
     earliest = lower - u_link.take_cycle[hold.word - 1] - 1 - longint'(hold.cycles);
     latest = upper - u_link.take_cycle[hold.word - 1] - 1 + longint'(hold.cycles);
     if (earliest < 0) earliest = 0;
@@ -803,12 +1043,22 @@ module hawkfish_dsc_tb;
       join
       if (value - base < hold.count) early++;
       else late++;
+      passes++;
       wait_pixels($sformatf("word %0d delayed %0d cycles", hold.word, delay));
     end
     u_link.gap_percent = gaps;
     u_pixels.hold_percent = holds_percent;
     $display("word %0d arrived %0d times before and %0d times after slice %0d wrote pixel %0d", hold.word, early, late, hold.stripe, hold.count - 1);
     if (early < 2 || late < 2) report($sformatf("the delays of word %0d do not reach two cycles on each side of the write of pixel %0d", hold.word, hold.count - 1));
+
+    // the outcome of every pass is the model's, overruns and interrupts included
+    repeat (20) @(posedge core_clk);
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      read_register(counter_address(s, COUNTER_OVERRUNS), value);
+      if (value - overruns[s] != 32'(passes * picture_overruns[picture][s]))
+        report($sformatf("slice %0d counted %0d overruns in %0d passes of picture %0d, the model gives %0d a pass", s, value - overruns[s], passes, picture, picture_overruns[picture][s]));
+    end
+    check_interrupts(picture_interrupts[picture], IRQ_ALL & ~picture_interrupts[picture]);
   endtask
 
   // damaged and random chunks
@@ -816,7 +1066,8 @@ module hawkfish_dsc_tb;
   // Nothing predicts the values decoded from damaged data, so each offered
   // pixel's value is copied into the scoreboard half a cycle before the
   // monitor takes it. The monitor still checks the flags of the case and the
-  // handshake, and no pixel may be concealed, because every chunk verifies.
+  // handshake, and no pixel may be concealed, because every chunk verifies and
+  // the model finds no overrun in these pictures.
   task automatic accept_decoded_values();
     forever begin
       @(negedge pixel_clk);
@@ -830,10 +1081,11 @@ module hawkfish_dsc_tb;
     end
   endtask
 
-  task automatic check_no_errors(input logic [31:0] values [SLICE_COUNT][6]);
+  task automatic check_no_errors(input logic [31:0] values [SLICE_COUNT][COUNTERS]);
     for (int s = 0; s < SLICE_COUNT; s++) begin
       if (values[s][COUNTER_ERRORS] != 0) report($sformatf("slice %0d counted %0d chunk errors without link_error", s, values[s][COUNTER_ERRORS]));
       if (values[s][COUNTER_CONCEAL] != 0) report($sformatf("slice %0d concealed %0d lines without link_error", s, values[s][COUNTER_CONCEAL]));
+      if (values[s][COUNTER_OVERRUNS] != 0) report($sformatf("slice %0d counted %0d overruns", s, values[s][COUNTER_OVERRUNS]));
     end
   endtask
 
@@ -849,7 +1101,7 @@ module hawkfish_dsc_tb;
   // the chunk_errors case with link_error low on every word, so its damaged
   // chunks are decoded and shown as if they were sound
   task automatic run_unflagged_errors();
-    logic [31:0] values [SLICE_COUNT][6];
+    logic [31:0] values [SLICE_COUNT][COUNTERS];
     int cleared = 0;
 
     load_case("chunk_errors");
@@ -865,7 +1117,7 @@ module hawkfish_dsc_tb;
     random_holds();
     watchdog_ns = 3_000_000;
     start_bench(0);
-    write_register(IRQ_ENABLE, 32'hF);
+    write_register(IRQ_ENABLE, IRQ_ALL);
     apply_case_registers();
     u_pixels.append_case();
     fork
@@ -878,59 +1130,48 @@ module hawkfish_dsc_tb;
     show_counters(values);
     check_own_counters(values);
     check_no_errors(values);
-    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY);
+    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY | IRQ_OVERRUN);
     $display("FIGURE cycles %0d", core_cycles);
   endtask
 
-  function automatic void randomize_link_data();
-    for (int i = 0; i < u_link.word_count; i++) begin
-      u_link.words[i][63:0] = {$urandom, $urandom};
-      u_link.words[i][66] = 1'b0;
-    end
-  endfunction
-
-  // The formats case with random bits in every chunk, under its five parameter
-  // sets, then its two 10-bit pictures again with qp_init and qp_max at 0,
-  // where the largest coded size is 11. Each picture must end before the next
-  // is sent, so a stall names its picture.
+  // Each seed has a case of its own, random link words under the formats
+  // case's five sets and two sets at QP 0, with the model's pixels and
+  // counters. Each picture must end before the next is sent, so a stall names
+  // its picture, and its overruns and interrupts are checked on their own.
   task automatic run_random_chunks();
-    logic [31:0] values [SLICE_COUNT][6];
-    int wide_pictures [2] = '{0, 3};
+    logic [31:0] values [SLICE_COUNT][COUNTERS];
+    logic [31:0] previous [SLICE_COUNT];
+    logic [31:0] value;
+    int seed;
 
-    load_case("formats");
-    holds.delete();
+    if (!$value$plusargs("seed=%d", seed)) begin
+      report("random_chunks needs +seed=N, which names the case");
+      return;
+    end
+    load_case($sformatf("random_chunks/seed_%0d", seed));
     random_holds();
-    randomize_link_data();
     watchdog_ns = 3_000_000;
     start_bench(0);
-    write_register(IRQ_ENABLE, 32'hF);
+    write_register(IRQ_ENABLE, IRQ_ALL);
     apply_case_registers();
-    fork
-      accept_decoded_values();
-    join_none
-    for (int picture = 0; picture < int'(meta[META_PICTURES]); picture++) begin
+    for (int picture = 0; picture < case_pictures; picture++) begin
       if (picture > 0) apply_picture_registers(picture);
+      for (int s = 0; s < SLICE_COUNT; s++) read_register(counter_address(s, COUNTER_OVERRUNS), previous[s]);
       send_picture(picture);
       wait_pixels($sformatf("random chunks, picture %0d", picture));
+      repeat (20) @(posedge core_clk);
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        read_register(counter_address(s, COUNTER_OVERRUNS), value);
+        if (value - previous[s] != 32'(picture_overruns[picture][s])) report($sformatf("random chunks, picture %0d: slice %0d counted %0d overruns, the model gives %0d", picture, s, value - previous[s], picture_overruns[picture][s]));
+      end
+      check_interrupts(picture_interrupts[picture], IRQ_ALL & ~picture_interrupts[picture]);
+      check_status_overrun(picture);
     end
 
-    foreach (wide_pictures[i]) begin
-      int picture = wide_pictures[i];
-      $display("%0t: picture %0d of random bits at QP 0", $realtime, picture);
-      randomize_link_data();
-      stage_picture_registers(picture);
-      write_register(RATE_QP, 32'h0);
-      write_register(CTRL, CTRL_ENABLE | CTRL_APPLY);
-      send_picture(picture);
-      wait_pixels($sformatf("random chunks, picture %0d at QP 0", picture));
-    end
-
-    repeat (20) @(posedge core_clk);
     read_counters(values);
     show_counters(values);
+    check_model_counters(values);
     check_own_counters(values);
-    check_no_errors(values);
-    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY);
     $display("FIGURE cycles %0d", core_cycles);
   endtask
 
@@ -1011,7 +1252,7 @@ module hawkfish_dsc_tb;
   endfunction
 
   task automatic run_workload();
-    logic [31:0] values [SLICE_COUNT][6];
+    logic [31:0] values [SLICE_COUNT][COUNTERS];
     longint rate;
     longint window_start;
     longint window_stop;
@@ -1022,7 +1263,7 @@ module hawkfish_dsc_tb;
     load_case("workload");
     if (!meta[META_FLAGS][0]) report("the workload case does not forbid holding the link");
     start_bench(0);
-    write_register(IRQ_ENABLE, 32'hF);
+    write_register(IRQ_ENABLE, IRQ_ALL);
     apply_case_registers();
     u_pixels.append_case();
     fork
@@ -1063,7 +1304,7 @@ module hawkfish_dsc_tb;
       $display("FIGURE full_rate_start_ns %0d", longint'($ceil(edge_time(window_start))));
       $display("FIGURE full_rate_end_ns %0d", longint'($floor(edge_time(window_stop))));
     end
-    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY);
+    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY | IRQ_OVERRUN);
     $display("FIGURE cycles %0d", core_cycles);
   endtask
 
@@ -1130,6 +1371,7 @@ module hawkfish_dsc_tb;
 
   string reset_case = "framing";
   int    reset_picture = 0;
+  string overrun_case = "overruns";
 
   task automatic arm_and_send(input int picture);
     apply_picture_registers(picture);
@@ -1244,6 +1486,111 @@ module hawkfish_dsc_tb;
     wait_pixels({which, " reset"});
   endtask
 
+  // Each reset alone while a slice conceals the rest of its picture after an
+  // overrun, with reads of OVERRUNS and STATUS from the first core cycle after
+  // the reset ends. A core reset clears both. A pixel or TAP reset leaves the
+  // count and STATUS.OVERRUN set, since the picture is still being decoded,
+  // and after a TAP reset it must complete as the model gives it.
+  task automatic reset_in_overrun(input string which);
+    hold_t       mark;
+    int          picture;
+    int          found = 0;
+    logic [31:0] overruns;
+    logic [31:0] pixels;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] expected;
+    realtime     start;
+    int          copy;
+    bit          begun;
+
+    load_case(overrun_case);
+    foreach (holds[i]) begin
+      if (holds[i].kind == MARK_RESET) begin
+        mark = holds[i];
+        found++;
+      end
+    end
+    if (found != 1) begin
+      report($sformatf("case %s marks %0d pictures for the resets, not one", overrun_case, found));
+      return;
+    end
+    picture = u_link.picture_of(mark.word);
+    apply_picture_set(picture);
+    write_register(IRQ_ENABLE, IRQ_ALL);
+    write_register(IRQ_STATUS, IRQ_ALL);
+    read_register(counter_address(mark.stripe, COUNTER_OVERRUNS), overruns);
+    read_register(counter_address(mark.stripe, COUNTER_PIXELS), pixels);
+    $display("%0t: %s reset while slice %0d conceals pixels %0d to %0d of picture %0d of case %s after its overrun",
+             $realtime, which, mark.stripe, mark.count, mark.count + mark.cycles - 1, picture, overrun_case);
+    fork
+      send_picture(picture);
+      begin
+        start = $realtime;
+        do read_register(counter_address(mark.stripe, COUNTER_OVERRUNS), value);
+        while (value == overruns && $realtime - start < stall_limit_ns);
+        if (value == overruns) report($sformatf("%s reset: slice %0d never counted its overrun", which, mark.stripe));
+
+        // every stripe has begun the picture, so that each drops the rest of it
+        copy = u_pixels.latest_copy(picture);
+        do begin
+          @(posedge core_clk);
+          begun = 1;
+          for (int s = 0; s < SLICE_COUNT; s++) begun &= u_pixels.received[s] > u_pixels.copy_start[copy];
+        end while (!begun && $realtime - start < stall_limit_ns);
+        read_register(counter_address(mark.stripe, COUNTER_PIXELS), value);
+        value -= pixels;
+        $display("%0t: slice %0d counted its overrun and has written %0d pixels of the picture", $realtime, mark.stripe, value);
+        if (value < mark.count || value >= mark.count + mark.cycles)
+          report($sformatf("%s reset: slice %0d had written %0d pixels of the picture, not one of the %0d concealed from pixel %0d", which, mark.stripe, value, mark.cycles, mark.count));
+        if (which == "core") begin
+          @(posedge core_clk);
+          #1;
+          u_link.abort = 1;
+          u_pixels.resync_after_reset(0);
+          pulse_core_reset();
+          u_registers.relaxed = 1;
+          u_registers.drive_now = 1;
+        end else if (which == "pixel") begin
+          @(posedge pixel_clk);
+          #1;
+          u_pixels.resync_after_reset(1);
+          pulse_pixel_reset();
+        end else begin
+          @(negedge tck);
+          #1;
+          pulse_tap_reset();
+        end
+
+        // first core cycle after the reset ends, and the TAP's first cycles
+        fork
+          if (which == "tap") tap_first_cycle();
+          begin
+            read_register(counter_address(mark.stripe, COUNTER_OVERRUNS), value);
+            if (which == "core" && u_registers.last_ack_latency > 6) report($sformatf("read of OVERRUNS in the first cycle after core_rst_n acknowledged after %0d cycles", u_registers.last_ack_latency));
+            u_registers.relaxed = 0;
+            read_register(STATUS, status);
+            expected = which == "core" ? 0 : overruns + 1;
+            if (value !== expected) report($sformatf("%s reset: SLICE%0d_OVERRUNS reads %0d in the first cycle after it, expected %0d", which, mark.stripe, value, expected));
+            if (status[4] !== (which != "core")) report($sformatf("%s reset: STATUS is 0x%08h in the first cycle after it, OVERRUN should be %b", which, status, which != "core"));
+          end
+        join
+      end
+    join
+    u_link.abort = 0;
+    if (which == "tap") begin
+      wait_pixels("picture after a TAP reset in an overrun");
+      repeat (20) @(posedge core_clk);
+      check_interrupts(picture_interrupts[picture], IRQ_ALL & ~picture_interrupts[picture]);
+    end
+
+    // a correct picture after the reset
+    load_case(reset_case);
+    if (which == "core") check_register_defaults();
+    arm_and_send(reset_picture);
+    wait_pixels({which, " reset in an overrun"});
+  endtask
+
   task automatic run_resets();
     load_case(reset_case);
     watchdog_ns = 3_000_000;
@@ -1289,6 +1636,11 @@ module hawkfish_dsc_tb;
     // start swept over one word crossing between the clocks
     for (int delay = 1; delay < 8; delay++) reset_in_traffic("core", delay);
     for (int delay = 1; delay < 6; delay++) reset_in_traffic("pixel", delay);
+
+    // each reset alone in the concealment after an overrun
+    reset_in_overrun("core");
+    reset_in_overrun("pixel");
+    reset_in_overrun("tap");
     $display("FIGURE cycles %0d", core_cycles);
   endtask
 
@@ -1349,10 +1701,10 @@ module hawkfish_dsc_tb;
     u_pixels.reset_cycles = 0;
     load_case(reset_case);
     start_bench(1);
-    write_register(IRQ_ENABLE, 32'hF);
+    write_register(IRQ_ENABLE, IRQ_ALL);
     arm_and_send(reset_picture);
     wait_pixels("picture in test mode");
-    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY);
+    check_interrupts(IRQ_PICTURE_DONE, IRQ_CHUNK_ERROR | IRQ_FRAMING | IRQ_STRAY | IRQ_OVERRUN);
 
     // four offsets, so that every FIFO write pointer takes each value modulo
     // four at one of the resets
@@ -1380,7 +1732,7 @@ module hawkfish_dsc_tb;
   task automatic check_reset_values();
     register_t table_rw [8] = '{
       '{CTRL, 32'h0, 32'h0000_0007, "CTRL"},
-      '{IRQ_ENABLE, 32'h0, 32'h0000_000F, "IRQ_ENABLE"},
+      '{IRQ_ENABLE, 32'h0, 32'h0000_001F, "IRQ_ENABLE"},
       '{PICTURE, 32'h05A003C0, 32'h07FF_07FF, "PICTURE"},
       '{SLICE, 32'h00080008, 32'h010F_07FF, "SLICE"},
       '{RATE_QP, 32'h00000806, 32'h0000_0F0F, "RATE_QP"},
@@ -1388,17 +1740,17 @@ module hawkfish_dsc_tb;
       '{RATE_HIGH, 32'hFE08FDE8, 32'hFFFF_FFFF, "RATE_HIGH"},
       '{RATE_PANIC, 32'h0000FE28, 32'h0000_FFFF, "RATE_PANIC"}
     };
-    logic [11:0] undefined [9] = '{12'h008, 12'h00C, 12'h038, 12'h0FC, 12'h118, 12'h11C, 12'h180, 12'h400, 12'hFFC};
+    logic [11:0] undefined [9] = '{12'h008, 12'h00C, 12'h038, 12'h0FC, 12'h11C, 12'h13C, 12'h180, 12'h400, 12'hFFC};
     logic [31:0] value;
 
     // reset values
     u_registers.expect_read(ID, 32'h48464443, '1, "ID");
     u_registers.expect_read(CONFIG, {16'd512, 8'd128, 4'd0, 4'(SLICE_COUNT)}, '1, "CONFIG");
-    u_registers.expect_read(STATUS, 32'h0, 32'h0000_000F, "STATUS");
+    u_registers.expect_read(STATUS, 32'h0, 32'h0000_001F, "STATUS");
     u_registers.expect_read(IRQ_STATUS, 32'h0, '1, "IRQ_STATUS");
     foreach (table_rw[i]) u_registers.expect_read(table_rw[i].address, table_rw[i].reset, '1, table_rw[i].name);
     for (int s = 0; s < SLICE_COUNT; s++) begin
-      for (int k = 0; k < 6; k++) u_registers.expect_read(counter_address(s, k), 32'h0, '1, $sformatf("slice %0d counter %0d", s, k));
+      for (int k = 0; k < COUNTERS; k++) u_registers.expect_read(counter_address(s, k), 32'h0, '1, $sformatf("slice %0d counter %0d", s, k));
     end
     foreach (undefined[i]) u_registers.expect_read(undefined[i], 32'h0, '1, "undefined address");
     u_registers.expect_read(12'h003, 32'h48464443, '1, "ID at a byte offset");
@@ -1408,10 +1760,12 @@ module hawkfish_dsc_tb;
     write_register(CONFIG, 32'h0);
     write_register(STATUS, 32'hFFFF_FFFF);
     for (int s = 0; s < SLICE_COUNT; s++) write_register(counter_address(s, s), 32'hFFFF_FFFF);
+    for (int s = 0; s < SLICE_COUNT; s++) write_register(counter_address(s, COUNTER_OVERRUNS), 32'hFFFF_FFFF);
     u_registers.expect_read(ID, 32'h48464443, '1, "ID after a write");
     u_registers.expect_read(CONFIG, {16'd512, 8'd128, 4'd0, 4'(SLICE_COUNT)}, '1, "CONFIG after a write");
-    u_registers.expect_read(STATUS, 32'h0, 32'h0000_000F, "STATUS after a write");
+    u_registers.expect_read(STATUS, 32'h0, 32'h0000_001F, "STATUS after a write");
     for (int s = 0; s < SLICE_COUNT; s++) u_registers.expect_read(counter_address(s, s), 32'h0, '1, "counter after a write");
+    for (int s = 0; s < SLICE_COUNT; s++) u_registers.expect_read(counter_address(s, COUNTER_OVERRUNS), 32'h0, '1, "OVERRUNS after a write");
     foreach (undefined[i]) write_register(undefined[i], 32'hFFFF_FFFF);
     foreach (undefined[i]) u_registers.expect_read(undefined[i], 32'h0, '1, "undefined address after a write");
     u_registers.expect_read(IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after a write of ones");
@@ -1425,17 +1779,17 @@ module hawkfish_dsc_tb;
       write_register(table_rw[i].address, table_rw[i].reset);
       u_registers.expect_read(table_rw[i].address, table_rw[i].reset, '1, table_rw[i].name);
     end
-    write_register(IRQ_ENABLE, 32'hF);
-    u_registers.expect_read(IRQ_ENABLE, 32'hF, 32'hF, "IRQ_ENABLE");
+    write_register(IRQ_ENABLE, IRQ_ALL);
+    u_registers.expect_read(IRQ_ENABLE, IRQ_ALL, '1, "IRQ_ENABLE");
     write_register(IRQ_ENABLE, 32'h0);
-    u_registers.expect_read(IRQ_ENABLE, 32'h0, 32'hF, "IRQ_ENABLE");
+    u_registers.expect_read(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE");
 
     // CTRL bits
     write_register(CTRL, CTRL_ENABLE);
     u_registers.expect_read(CTRL, CTRL_ENABLE, 32'h7, "CTRL with ENABLE");
     write_register(CTRL, CTRL_APPLY | CTRL_CLEAR);
     u_registers.expect_read(CTRL, 32'h0, 32'h7, "CTRL after APPLY and CLEAR");
-    u_registers.expect_read(STATUS, STATUS_ARMED, 32'h0000_000F, "STATUS after APPLY");
+    u_registers.expect_read(STATUS, STATUS_ARMED, 32'h0000_001F, "STATUS after APPLY");
     read_register(IRQ_STATUS, value);
     if (value != 0) report($sformatf("IRQ_STATUS is 0x%08h with no event", value));
   endtask
@@ -1452,7 +1806,7 @@ module hawkfish_dsc_tb;
     logic [67:0] stray = {4'b0000, 64'h5354_5241_5900_0001};
 
     write_register(IRQ_ENABLE, IRQ_STRAY);
-    write_register(IRQ_STATUS, 32'hF);
+    write_register(IRQ_STATUS, IRQ_ALL);
     @(posedge core_clk);
     #1;
 
@@ -1501,7 +1855,7 @@ module hawkfish_dsc_tb;
         word_delay = -write_delay;
         write_delay = 0;
       end
-      write_register(IRQ_STATUS, 32'hF);
+      write_register(IRQ_STATUS, IRQ_ALL);
       @(posedge core_clk);
       #1;
       fork
@@ -1526,7 +1880,7 @@ module hawkfish_dsc_tb;
       read_register(IRQ_STATUS, value);
       if (value[3] !== expect_set) report($sformatf("IRQ_STATUS.STRAY is %b after a clearing write %0d cycles after the event", value[3], offset));
     end
-    write_register(IRQ_STATUS, 32'hF);
+    write_register(IRQ_STATUS, IRQ_ALL);
     write_register(IRQ_ENABLE, 32'h0);
   endtask
 
@@ -1639,7 +1993,7 @@ module hawkfish_dsc_tb;
   // CLEAR during decoding, and decode cycles that keep counting while the
   // output holds the decoder
   task automatic check_counters_in_flight();
-    logic [31:0] values [SLICE_COUNT][6];
+    logic [31:0] values [SLICE_COUNT][COUNTERS];
     logic [31:0] value;
     logic [31:0] first_read [2][SLICE_COUNT];
     logic [31:0] second_read [2][SLICE_COUNT];

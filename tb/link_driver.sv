@@ -19,6 +19,8 @@ module link_driver #(
   int          word_count = 0;
 
   int          gap_percent = 0;
+  int          no_gap_from = -1;
+  int          no_gap_to = -1;
   bit          abort = 0;
   bit          active = 0;
   longint      cycle = 0;
@@ -35,6 +37,8 @@ module link_driver #(
   int          reset_cycles = 2;
   int          refused_word = -1;
   longint      take_cycle [DEPTH];
+  event        word_taken;
+  int          taken_index = -1;
   int          errors = 0;
   int          printed = 0;
 
@@ -61,6 +65,7 @@ module link_driver #(
     if (lines_read != count) report($sformatf("%s has %0d words, meta.hex says %0d", file, lines_read, count));
     for (int i = 0; i < count; i++) words[i] = buffer[i];
     word_count = count;
+    taken_index = -1;
   endtask
 
   function automatic int picture_of(input int word);
@@ -128,10 +133,13 @@ module link_driver #(
     link_error = words[index][66];
   endtask
 
-  // called one step after the edge that took the word
-  task automatic record_take(input logic first);
+  // called one step after the edge that took the word, index -1 for a word
+  // offered from outside the list
+  task automatic record_take(input logic first, input int index);
     taken++;
     last_take_time = edge_time;
+    taken_index = index;
+    -> word_taken;
     if (first) begin
       if (first_count < 64) begin
         first_time[first_count] = edge_time;
@@ -150,14 +158,14 @@ module link_driver #(
           drive_idle();
           return;
         end
-        if (gap_percent != 0 && $urandom_range(99) < gap_percent) drive_idle();
+        if (gap_percent != 0 && !(i >= no_gap_from && i <= no_gap_to) && $urandom_range(99) < gap_percent) drive_idle();
         else drive_word(i);
         @(posedge core_clk);
         edge_time = $realtime;
         if (link_valid && link_ready === 1'b1) begin
           #1;
           take_cycle[i] = cycle;
-          record_take(link_first);
+          record_take(link_first, i);
           break;
         end
         if (link_valid) begin
@@ -188,7 +196,7 @@ module link_driver #(
       end
     end
     #1;
-    if (waited >= 0) record_take(link_first);
+    if (waited >= 0) record_take(link_first, -1);
     drive_idle();
   endtask
 

@@ -33,9 +33,19 @@ module pixel_monitor #(
   realtime     first_time [SLICE_COUNT][64];
   int          first_count [SLICE_COUNT] = '{default: 0};
   realtime     last_take_time = 0;
+  realtime     take_time [SLICE_COUNT];
+
+  // each picture appended to the expected pixels, with the case load it came from
+  int          generation = 0;
+  int          copy_picture [$];
+  int          copy_generation [$];
+  int          copy_start [$];
+  int          copy_count [$];
+  int          copy_width [$];
 
   resync_t     resync [SLICE_COUNT] = '{default: RESYNC_NONE};
   int          extra_pixels [SLICE_COUNT] = '{default: 0};
+  int          resync_floor [SLICE_COUNT] = '{default: 0};
 
   bit          active = 0;
   int          reset_cycles = 2;
@@ -109,8 +119,26 @@ module pixel_monitor #(
     end
   endfunction
 
+  function automatic void record_copy(input int picture);
+    copy_picture.push_back(picture);
+    copy_generation.push_back(generation);
+    copy_start.push_back(expected_count[0]);
+    copy_count.push_back(picture_start(0, picture + 1) - picture_start(0, picture));
+    copy_width.push_back(line_width(0, picture));
+  endfunction
+
+  // the latest copy of a picture of the current case, or -1
+  function automatic int latest_copy(input int picture);
+    for (int k = copy_picture.size() - 1; k >= 0; k--) begin
+      if (copy_picture[k] == picture && copy_generation[k] == generation) return k;
+    end
+    return -1;
+  endfunction
+
   function automatic void append_case();
-    for (int s = 0; s < SLICE_COUNT; s++) append_range(s, 0, case_count[s]);
+    int pictures = 0;
+    while (picture_start(0, pictures) < case_count[0]) pictures++;
+    for (int p = 0; p < pictures; p++) append_picture(p);
   endfunction
 
   function automatic int picture_start(input int s, input int picture);
@@ -125,6 +153,7 @@ module pixel_monitor #(
   endfunction
 
   function automatic void append_picture(input int picture);
+    record_copy(picture);
     for (int s = 0; s < SLICE_COUNT; s++) begin
       int start = picture_start(s, picture);
       int stop = picture_start(s, picture + 1);
@@ -157,16 +186,19 @@ module pixel_monitor #(
     return total;
   endfunction
 
+  // After a core reset the next picture shown is one appended after it, so
+  // the lenient resync skips every picture appended before.
   function automatic void resync_after_reset(input bit strict);
     for (int s = 0; s < SLICE_COUNT; s++) begin
       resync[s] = strict ? RESYNC_STRICT : RESYNC_LENIENT;
+      resync_floor[s] = strict ? 0 : expected_count[s];
       extra_pixels[s] = 0;
     end
     held_valid = '0;
   endfunction
 
   function automatic bit skip_to_picture(input int s);
-    int next = received[s];
+    int next = received[s] > resync_floor[s] ? received[s] : resync_floor[s];
     while (next < expected_count[s] && !expected[s][next][FIRST_BIT]) next++;
     if (next >= expected_count[s]) return 0;
     received[s] = next;
@@ -198,6 +230,7 @@ module pixel_monitor #(
       report($sformatf("stripe %0d pixel %0d: got %s, expected %s", s, received[s], describe(pixel), describe(expected[s][received[s]])));
     end
     received[s]++;
+    take_time[s] = $realtime;
     pixels[s]++;
     if (pixel[LINE_END_BIT]) lines[s]++;
     if (pixel[FIRST_BIT]) begin
