@@ -4,6 +4,7 @@ set workload $::env(DENSITY_WORKLOAD)
 set currents $::env(DENSITY_CURRENTS)
 set load $::env(DENSITY_LOAD)
 set limits_lef $::env(DENSITY_LIMITS)
+set rail_file $::env(DENSITY_RAILS)
 
 proc fail {message} {
     puts "DENSITY FAIL: $message"
@@ -34,6 +35,27 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {![array size limit]} { fail "no DCCURRENTDENSITY in $limits_lef" }
 if {![string is double -strict $load] || $load < 1.0} { fail "load factor $load is not a number of 1 or more" }
+
+# Rail figures of the balance step, one for each Metal1 segment at a node out of balance: the current
+# that the rail's own metal carries between its two via stacks at the solver's voltages.
+if {![file exists $rail_file]} { fail "no rail figures at $rail_file" }
+set channel [open $rail_file]
+gets $channel header
+if {![string match "Node0 Layer,*,Current,Imbalance,Second,*,Rail edges,Net" $header]} {
+    fail "unknown header in $rail_file: $header"
+}
+while {[gets $channel line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 18} { fail "unparsed line in $rail_file: $line" }
+    lassign [lrange $fields 6 end] solver imbalance figure rail_width rail_y west east - - - rail_edges net
+    set values [list $solver $imbalance $figure $rail_width $rail_y $west $east $rail_edges]
+    foreach value $values {
+        if {![string is double -strict $value]} { fail "unparsed line in $rail_file: $line" }
+    }
+    set rail_figure($net,[join [lrange $fields 0 5] ,]) $values
+}
+close $channel
+puts "DENSITY rail figures: [array size rail_figure] Metal1 segments at nodes out of balance, from [file tail $rail_file]"
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -276,17 +298,23 @@ proc segment_width {rail layer x0 y0 x1 y1} {
     return [lindex [lsort -integer -index 0 $ends] 0]
 }
 
-# A record is {fraction kind layer current size x y owner}, the size being a width or a cut count.
+# A record is {fraction kind layer current size x y owner balance}, the size being a width or a cut count
+# and the balance what the node test said of a Metal1 segment.
 proc keep_worst {group record} {
     global worst
     if {![info exists worst($group)] || [lindex $record 0] > [lindex $worst($group) 0]} { set worst($group) $record }
 }
 
 proc describe {record} {
-    global limit units unit
-    lassign $record fraction kind layer current size x y owner
+    global limit units unit load
+    lassign $record fraction kind layer current size x y owner balance
     set place "([format %.2f [expr {$x / double($units)}]], [format %.2f [expr {$y / double($units)}]])"
-    if {$kind eq "wire"} {
+    if {$kind eq "rail"} {
+        lassign $balance solver_fraction solver_current width imbalance rail_y west east rail_edges
+        set rail_width [expr {$size / double($units)}]
+        set text [format "%.3f mA on the %.3f um rail at y %.2f between its via stacks at x %.2f and %.2f, %.3f mA/um" \
+            $current $rail_width $rail_y $west $east [expr {$current / $rail_width}]]
+    } elseif {$kind eq "wire"} {
         set text [format "%.3f mA over %.3f um at %s, %.3f mA/um" $current [expr {$size / double($units)}] $place \
             [expr {$current * $units / $size}]]
     } else {
@@ -294,17 +322,32 @@ proc describe {record} {
     }
     append text [format ", %.1f %% of %s %s" [expr {100 * $fraction}] $limit($layer) $unit($layer)]
     if {[llength $owner]} { append text " at the pin of [lindex $owner 0] [lindex $owner 1]" }
+    if {$kind eq "rail"} {
+        append text [format "; judged on its rail's figure, because the solver's %.3f mA over %.3f um at %s (%.1f %%)\
+            leaves a node %.4f mA out of balance; the solver's own rail edges in that span carry at most %.3f mA (%.1f %%)" \
+            $solver_current [expr {$width / double($units)}] $place [expr {100 * $solver_fraction}] [expr {$imbalance * 1e3}] \
+            [expr {$rail_edges * 1e3 * $load}] [expr {100 * $rail_edges * 1e3 * $load / $rail_width / $limit($layer)}]]
+    } elseif {[llength $balance]} {
+        lassign $balance rail_current imbalance
+        append text [format "; a node is %.4f mA out of balance, but its rail's figure of %.3f mA is not lower" \
+            [expr {$imbalance * 1e3}] $rail_current]
+    }
     return $text
 }
 
 set over {}
+set near {}
 proc check {rail group record} {
-    global over
+    global over near
     set layer [lindex $record 2]
     keep_worst $rail,layer,$layer $record
     keep_worst all [concat $record $rail]
     if {$group ne ""} { keep_worst $rail,$group,$layer $record }
-    if {[lindex $record 0] > 1.0} { lappend over [concat $record $rail] }
+    if {[lindex $record 0] > 1.0} {
+        lappend over [concat $record $rail]
+    } elseif {[lindex $record 0] > 0.9} {
+        lappend near [concat $record $rail]
+    }
 }
 
 proc inside {x y box} {
@@ -314,9 +357,11 @@ proc inside {x y box} {
 
 # currents, row by row
 set problems {}
+set relieved {}
+set matched 0
 proc read_currents {rail file} {
     global level reach cut_between limit via_array array_current array_shared array_rows taps tap_layer \
-        tap_current missing problems units load
+        tap_current missing problems units load rail_figure judged_on_rail judged_on_solver relieved matched
     set channel [open $file]
     gets $channel header
     if {$header ne "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"} {
@@ -326,8 +371,12 @@ proc read_currents {rail file} {
     set vias 0
     set shared 0
     set unmatched 0
+    set judged_on_rail($rail) 0
+    set judged_on_solver($rail) 0
     while {[gets $channel line] >= 0} {
-        lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
+        set fields [split $line ,]
+        set key $rail,[join [lrange $fields 0 5] ,]
+        lassign $fields layer0 x0 y0 layer1 x1 y1 current
         if {[catch {
             set x0 [expr {round($x0 * $units)}]
             set y0 [expr {round($y0 * $units)}]
@@ -355,7 +404,25 @@ proc read_currents {rail file} {
             }
             lassign $carrier width owner
             set fraction [expr {$current * $units / $width / $limit($layer0)}]
-            set record [list $fraction wire $layer0 $current $width [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $owner]
+            set record [list $fraction wire $layer0 $current $width [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $owner {}]
+
+            # At a node out of balance the solver's figure is no current of its own metal, so the rail's
+            # figure judges the segment wherever it is the lower current.
+            if {[info exists rail_figure($key)]} {
+                incr matched
+                lassign $rail_figure($key) solver imbalance figure rail_width rail_y west east rail_edges
+                if {$figure < $solver} {
+                    set rail_current [expr {$figure * 1e3 * $load}]
+                    set record [list [expr {$rail_current / $rail_width / $limit($layer0)}] rail $layer0 $rail_current \
+                        [expr {round($rail_width * $units)}] [lindex $record 5] [lindex $record 6] $owner \
+                        [list $fraction $current $width $imbalance $rail_y $west $east $rail_edges]]
+                    incr judged_on_rail($rail)
+                    if {$fraction > 0.9} { lappend relieved [concat $record $rail] }
+                } else {
+                    lset record 8 [list [expr {$figure * 1e3 * $load}] $imbalance]
+                    incr judged_on_solver($rail)
+                }
+            }
             check $rail [expr {[lindex $owner 0] eq "macro" ? "sram" : ""}] $record
             if {![info exists tap_layer($rail,$layer0)]} continue
             set index 0
@@ -411,6 +478,8 @@ proc read_currents {rail file} {
     close $channel
     if {$segments + $vias == 0} { fail "$file holds no currents" }
     puts "DENSITY $rail rows: $segments segments, $vias via rows, $shared of them within reach of more than one array"
+    puts "DENSITY $rail at nodes out of balance: $judged_on_rail($rail) Metal1 segments judged on their rail's figure,\
+        $judged_on_solver($rail) on the solver's because the rail's is not lower"
     if {$unmatched} { lappend problems "$rail: $unmatched rows with no shape or via under them in the layout (first: $first)" }
 }
 
@@ -418,6 +487,9 @@ foreach rail {VDD VSS} {
     set file $currents/$rail.current.csv
     if {![file exists $file]} { fail "no currents for $rail at $file" }
     read_currents $rail $file
+}
+if {$matched != [array size rail_figure]} {
+    lappend problems "[expr {[array size rail_figure] - $matched}] rail figures in [file tail $rail_file] match no segment of the currents"
 }
 foreach layer [array names missing] {
     lappend problems "$missing($layer) segments on $layer, which has no limit in [file tail $limits_lef]"
@@ -442,7 +514,7 @@ foreach id [array names via_array] {
     }
     if {!$array_rows($id)} continue
     set record [list [expr {$current / $cuts / $limit($cut)}] cut $cut $current $cuts $x $y \
-        [expr {$owner eq "" ? "" : [list macro $owner]}]]
+        [expr {$owner eq "" ? "" : [list macro $owner]}] {}]
     check $rail [expr {$owner eq "" ? "" : "sram"}] $record
     set index 0
     foreach tap $taps($rail) {
@@ -506,6 +578,12 @@ foreach rail {VDD VSS} {
 }
 
 # verdict
+set relieved [lsort -real -decreasing -index {8 0} $relieved]
+foreach record [lrange $relieved 0 49] { puts "DENSITY SECOND [lindex $record end] [lindex $record 2] [describe $record]" }
+if {[llength $relieved] > 50} { puts "DENSITY SECOND and [expr {[llength $relieved] - 50}] more" }
+set near [lsort -real -decreasing -index 0 $near]
+foreach record [lrange $near 0 49] { puts "DENSITY NEAR [lindex $record end] [lindex $record 2] [describe $record]" }
+if {[llength $near] > 50} { puts "DENSITY NEAR and [expr {[llength $near] - 50}] more" }
 set over [lsort -real -decreasing -index 0 $over]
 foreach record [lrange $over 0 49] { puts "DENSITY OVER [lindex $record end] [lindex $record 2] [describe $record]" }
 if {[llength $over] > 50} { puts "DENSITY OVER and [expr {[llength $over] - 50}] more" }
@@ -522,5 +600,6 @@ if {[llength $over]} {
     exit 1
 }
 if {[llength $problems]} { exit 1 }
-puts [format "DENSITY PASS: the %s workload at %s times its currents, worst at %.1f %% of its limit" \
-    $workload $load [expr {100 * [lindex $worst(all) 0]}]]
+puts [format "DENSITY PASS: the %s workload at %s times its currents, worst at %.1f %% of its limit;\
+    %d Metal1 segments at nodes out of balance judged on their rail's figure" \
+    $workload $load [expr {100 * [lindex $worst(all) 0]}] [expr {$judged_on_rail(VDD) + $judged_on_rail(VSS)}]]
