@@ -4,7 +4,7 @@ EQUIVALENCE_WALL = 600
 EQUIVALENCE_REFERENCE = $(EQUIVALENCE_WORK)/reference/hawkfish_dsc.v
 
 # the last netlist of the flow
-FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
+FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 
 EQUIVALENCE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIVALENCE_LIBRARIES = $(EQUIVALENCE_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
