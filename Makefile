@@ -14,6 +14,11 @@ STAMPS = $(BUILD)/stamps
 NETLIST = $(SYNTH_DIR)/hawkfish_dsc.v
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/eco
+# The layout that the checks and views read. Release 1.1 is to be release 1.0.1's layout with the
+# functional ECO of mk/eco_functional.mk, which is not closed yet, so the checks read the base flow's
+# layout of the current RTL.
+LAYOUT_RESULTS = $(ECO_RESULTS)
+FUNCTIONAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/functional
 PLACED_DEF = $(FLOW_WORK)/hawkfish_dsc_placed.def
 
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
@@ -114,8 +119,8 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco
 	$(FLOW) FLOW_VARIANT=eco do-finish do-gds
 
 # layout picture for the README
-doc/layout.png: $(ECO_RESULTS)/6_final.gds scripts/layout_picture.tcl
-	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+doc/layout.png: $(LAYOUT_RESULTS)/6_final.gds scripts/layout_picture.tcl
+	FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
 # floorplan and scan targets
@@ -150,3 +155,4 @@ include mk/density.mk
 include mk/abstract_route.mk
 include mk/index_checks.mk
 include mk/overrun_checks.mk
+include mk/eco_functional.mk

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_test_modes.odb ../base/6_final.sdc
+set start_sdc [expr {[info exists ::env(ECO_START_SDC)] ? $::env(ECO_START_SDC) : "../base/6_final.sdc"}]
+load_design 5_test_modes.odb $start_sdc
 source flow/eco_steps.tcl
 set_propagated_clock [all_clocks]
 extract $::env(RESULTS_DIR)/5_eco.spef

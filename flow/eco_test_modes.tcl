@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+# the start is the base flow's final layout, or another variant's that the caller names
+set start_db [expr {[info exists ::env(ECO_START_DB)] ? $::env(ECO_START_DB) : "../base/6_final.odb"}]
+set start_sdc [expr {[info exists ::env(ECO_START_SDC)] ? $::env(ECO_START_SDC) : "../base/6_final.sdc"}]
+load_design $start_db $start_sdc
 source flow/eco_steps.tcl
 
 # Setup in the shift mode, where every tree runs on its group's scan clock and the ports are timed

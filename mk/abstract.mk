@@ -1,8 +1,8 @@
 # abstracts of the routed block for the chip top, and their comparison with the flat block
 ABSTRACT_VIEWS_DIR = $(BUILD)/handoff
 ABSTRACT_WORK = $(BUILD)/abstract
-ABSTRACT_ODB ?= $(ECO_RESULTS)/6_final.odb
-ABSTRACT_DEF ?= $(ECO_RESULTS)/6_final.def
+ABSTRACT_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+ABSTRACT_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 ABSTRACT_SIGNOFF_SPEF ?= $(BUILD)/signoff/hawkfish_dsc/parasitics
 ABSTRACT_MODELS = func_slow func_typ func_fast shift_slow shift_fast
 ABSTRACT_LIBERTY = $(ABSTRACT_MODELS:%=$(ABSTRACT_VIEWS_DIR)/hawkfish_dsc_%.lib)
@@ -37,7 +37,7 @@ endef
 
 abstract-views: $(ABSTRACT_VIEWS)
 
-$(call abstract_spef,typ) $(call abstract_spef,slow) $(call abstract_spef,fast) &: $(ECO_RESULTS)/6_final.gds \
+$(call abstract_spef,typ) $(call abstract_spef,slow) $(call abstract_spef,fast) &: $(LAYOUT_RESULTS)/6_final.gds \
     scripts/abstract/parasitics.tcl scripts/abstract/session.tcl
 	@mkdir -p $(ABSTRACT_PARASITICS)
 	$(call abstract_session,FLOW_HOME=$(FLOW_HOME) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
@@ -53,7 +53,7 @@ $(ABSTRACT_VIEWS_DIR)/hawkfish_dsc_%.lib: $(call abstract_spef,typ) scripts/abst
 	    ABSTRACT_SPEF=$(call abstract_spef,$(word 2,$(subst _, ,$*))) ABSTRACT_WORK=$(ABSTRACT_WORK) ABSTRACT_LIBERTY=$@ \
 	    $(ABSTRACT_RUN) scripts/abstract/timing_model.tcl,$(ABSTRACT_WORK)/$*.log)
 
-$(ABSTRACT_LEF): $(ECO_RESULTS)/6_final.gds scripts/abstract/abstract_lef.tcl scripts/abstract/session.tcl \
+$(ABSTRACT_LEF): $(LAYOUT_RESULTS)/6_final.gds scripts/abstract/abstract_lef.tcl scripts/abstract/session.tcl \
     scripts/abstract/check_lef.tcl
 	@mkdir -p $(ABSTRACT_VIEWS_DIR) $(ABSTRACT_WORK)
 	$(call abstract_session,ABSTRACT_LEF=$@ $(ABSTRACT_RUN) scripts/abstract/abstract_lef.tcl,$(ABSTRACT_WORK)/lef.log)

@@ -35,4 +35,4 @@ signoff: eco abstract-views
 signoff-own:
 	scripts/ci_steps.sh scan-shift scan-shift-case reset-state reset-state-netlist clock-tree clock-tree-case \
 	    scan-stitch-case equivalence-final equivalence-fault check-floorplan check-floorplan-case shift-ir shift-ir-case \
-	    decap-report decap-report-case mbist-fault mbist-fault-netlist mbist-fault-case
+	    decap-report decap-report-case mbist-fault mbist-fault-netlist mbist-fault-case overrun-checks eco-rtl-check eco-rtl-check-case

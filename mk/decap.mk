@@ -1,5 +1,5 @@
 DECAP_DIR = $(BUILD)/decap
-DECAP_DEF ?= $(ECO_RESULTS)/6_final.def
+DECAP_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 DECAP_CELL_NETLIST = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
 DECAP_SETTINGS = $(shell sed -n 's/^export \(DECAP_[A-Z_]*\) *= *\([0-9.]*\) *$$/\1=\2/p' flow/config.mk)
 DECAP_REPORT = $(DECAP_SETTINGS) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/decap_report.tcl

@@ -1,7 +1,7 @@
 # current density of the supply grid, for the functional workload (sign-off's currents) and for
 # the shift workload (the shift drop script's currents)
 DENSITY_DIR = $(BUILD)/density
-DENSITY_DEF ?= $(ECO_RESULTS)/6_final.def
+DENSITY_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 DENSITY_SIGNOFF ?= $(BUILD)/signoff/hawkfish_dsc
 DENSITY_SHIFT = $(patsubst %/,%,$(dir $(firstword $(SHIFT_IR_CURRENTS))))
 DENSITY_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

@@ -1,6 +1,6 @@
 # hand-off views for the chip top
 HANDOFF = $(BUILD)/handoff
-HANDOFF_LAYOUT ?= $(ECO_RESULTS)
+HANDOFF_LAYOUT ?= $(LAYOUT_RESULTS)
 HANDOFF_ODB = $(HANDOFF_LAYOUT)/6_final.odb
 HANDOFF_THREADS = 4
 HANDOFF_MODES = func shift capture mbist

@@ -3,7 +3,7 @@
 # fault-free one, while slices 0 and 2 pass with it, on the RTL and on the final netlist. The case runs
 # the faulty memory against the fault-free expectation of the mbist run, which must fail on slice 1.
 MBIST_DIR = $(BUILD)/mbist
-MBIST_NETLIST ?= $(ECO_RESULTS)/6_final.v
+MBIST_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 MBIST_BENCH = tb/link_driver.sv tb/register_driver.sv tb/pixel_monitor.sv tb/tap_driver.sv tb/hawkfish_dsc_tb.sv \
     tb/mbist_fault_tb.sv
 

@@ -1,6 +1,6 @@
 # drop of the shift workload, by the project's own script, against sign-off's functional drop
 SHIFT_IR_DIR = $(BUILD)/power
-SHIFT_IR_DEF ?= $(ECO_RESULTS)/6_final.def
+SHIFT_IR_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 SHIFT_IR_SIGNOFF ?= $(BUILD)/signoff/hawkfish_dsc
 SHIFT_IR_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/hawkfish_dsc.limits.toml)
 SHIFT_IR_RUN = FLOW_HOME=$(FLOW_HOME) SHIFT_IR_DEF=$(SHIFT_IR_DEF) SHIFT_IR_SPEF=$(SHIFT_IR_SIGNOFF)/parasitics/typ_1p20V_25C.spef \

@@ -1,6 +1,6 @@
 # timing and supply drop reports on the final layout, with sign-off's parasitics
 REPORTS = $(BUILD)/reports
-REPORTS_DEF ?= $(ECO_RESULTS)/6_final.def
+REPORTS_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 REPORTS_SIGNOFF ?= $(BUILD)/signoff/hawkfish_dsc
 REPORTS_SPEF_DIR ?= $(REPORTS_SIGNOFF)/parasitics
 REPORTS_MODES = func shift capture mbist

@@ -1,7 +1,7 @@
 include tools/scan_sim.mk
 
 SCAN_DIR = $(BUILD)/scan
-SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 SCAN_CHAIN_MAP ?= $(RESULTS)/scan_chains.txt
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -10,7 +10,7 @@ MACRO_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-CLOCK_TREE_DEF ?= $(ECO_RESULTS)/6_final.def
+CLOCK_TREE_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 CLOCK_TREE_SPEF_DIR ?= $(BUILD)/signoff/hawkfish_dsc/parasitics
 CLOCK_TREE_PARASITICS ?= signoff
 CLOCK_TREE_CORNERS = slow typical fast
