@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers with no part in it,
 given only the statement of work and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan against the statement of work added cases R14 to R18, and the change
-to three slice decoders added R19 and R20. Each fault is
+the plan against the statement of work added cases R14 to R18, the change
+to three slice decoders added R19 and R20, and the review of release 1.1's
+plan (the slice overrun by functional ECO) added F1 to F5. Each fault is
 listed with the fix that the specification now carries and the test or run
 that covers it. A run that does not exist yet is named and the row stays open.
 
@@ -85,6 +86,29 @@ R19   At four slice decoders the first synthesis    high      SLICE_COUNT 3, nea
 R20   With three slices one stagger group has no    medium    Register port, test controller and pixel  stitcher: chains of 1,203 to 1,205  closed
       slice, so its chains are short and the shift            side in group 3; its chains continue      flops
       current uneven.                                         into group 2 through lockup latches.
+F1    A middle slice's groups decoded past its      high      Every commit test also requires the mark  the overruns case in bench run      closed
+      end from the demux's zero words take marks              to lie before its own slice's end, and a  chunk_errors: the next chunk good
+      in the next slice's first chunk, and commit             failure is matched only by groups of its  and again with link_error
+      once that chunk verifies.                               own slice; overrun groups carry their
+                                                              slice's last word as their mark.
+F2    An overrun and a chunk error or a length      high      The outcome is stated by position from    bench run chunk_errors (a chunk     closed
+      error in one slice end by which event                   the slice's own record: its failed chunk  error swept over the last word of
+      arrives first.                                          or framing lost before its end comes      an overrunning slice) and framing
+                                                              first; past its end the overrun wins      (length errors before, at and past
+                                                              over the "kept" rule.                     an overrunning slice's end)
+F3    A stall was found only by a test that         high      A liveness rule: a picture ends within a  an assertion at the ports in every  closed
+      happened to run long enough.                            bound from the rate buffer's backlog,     bench run and make overrun-checks;
+                                                              concealment and the ring's last lines at  the formats run showed that the
+                                                              the pixel rate, counting every pixel      waiting pixels of earlier pictures
+                                                              still to be shown.                        count
+F4    An ECO on a layout that make rebuilds from    high      The base is rebuilt from release 1.0.1's  make release-base; make functional  open
+      edited scripts is not the released layout.              commit with its DEF's MD5 checked; the    not closed
+                                                              ECO is a stage of its own, and any grid
+                                                              change a step of it.
+F5    New flops and their leaves can break the      medium    New flops become scan flops in chains of  make functional (chains 1,203 to    open
+      chains' balance, the tree's fanout and the              their own clock, on leaves of their own   1,243 flops); the [frozen] check
+      frozen placement unseen.                                root at the tree's depth; [frozen] lists  and the clock-tree check on the
+                                                              added, moved and resized cells by group.  new leaves not yet run
 ====  ============================================  ========  ========================================  ==================================  ======
 
 One claim of the first review was not adopted: that staggered chain crossings

@@ -9,6 +9,16 @@ modes. ``make handoff`` builds them from the committed sources into
 chains are in the generated "Integration tables" document, taken from the
 views of the release layout.
 
+The RTL on main is release 1.1, which adds the slice overrun (specification,
+"Slice overrun"): ``STATUS.OVERRUN``, bit 4 of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` (OVERRUN, which drives ``cfg_irq`` like the other four), and the
+16-bit ``SLICEn_OVERRUNS`` counters at ``0x118 + 0x20 * s``. Software tells an
+overrun from a chunk error by these bits, since a slice whose outcome is a
+chunk error or lost framing counts no overrun. Release 1.1 is to be release
+1.0.1's layout with a functional ECO, which is not closed, so the committed
+views are still release 1.0.1's (commit 8338910), whose registers lack these
+bits.
+
 Views
 -----
 
@@ -201,10 +211,16 @@ times the load. ``make current-density`` holds every grid segment and via
 array of both rails to the technology LEF's current density limits at that
 load. On TopMetal1 the worst tap is at 40% of its limit, the TopVia1 arrays
 under the taps at 26%, the via stacks under the centre taps at 24% and the
-SRAM supply pins' Metal4 at 42%. The highest figure of the grid itself is 91%,
-on the VSS ring's Metal5 beside the north-east VSS tap. The check fails on
-three Metal1 segments of the grid solver at the VSS pins of two cells, which
-the release record describes. The chip's grid sees none of them.
+SRAM supply pins' Metal4 at 42%. The highest figures of the grid itself are
+92% on two Metal1 rails and 91% on the VSS ring's Metal5 beside the north-east
+VSS tap, where 7.3 mA from that tap's arrays runs 22 um to the first TopMetal1
+strap. The grid solver gives each cell supply pin a node of its own, tied to
+every shape of the pin, and writes no current for those ties, so where two
+cells' pin fingers overlap across a rail its Metal1 segments carry a row
+current (up to 122% there) that leaves its nodes out of balance. Those
+segments are judged on the rail's current between its via stacks, computed from
+the solver's voltages and the rail's resistance (at most 22%), and the check
+passes (run record "Current density at the cells' pin fingers"). The chip's grid sees none of them.
 
 What the abstract leaves out
 ----------------------------
