@@ -13,7 +13,10 @@ slack check on layouts rebuilt by ``make eco``, runs 18, 19 and 21 whole
 sign-off runs on the layout of run 17, and run 23 a whole sign-off run on its
 own layout. Runs 24 and 26 are the release runs of releases 1.0 and 1.0.1
 from clean clones, on the same layout, and run 25 sign-off's DRC alone with
-the kit's extra rules on that layout. Their WNS is the worst over
+the kit's extra rules on that layout. Run 27 is CI's layout check on the base
+flow's layout of the release 1.1 RTL, twice from clean clones, and run 28 the
+fourth trial of release 1.1's functional ECO on release 1.0.1's layout, whose
+figures are the flow's own after its ECO rounds. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -47,6 +50,8 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 24   2026-12-24  3       release 1.0 (PASS)     +0.187    0         +0.046     6         0      6.363      release_1_0.rst
 25   2026-12-25  3       sign-off, extra DRC    n/a       n/a       n/a        n/a       0      6.363      release_1_0_1.rst
 26   2026-12-25  3       release 1.0.1 (PASS)   +0.187    0         +0.046     6         0      6.363      release_1_0_1.rst
+27   2026-12-25  3       CI, 1.1 RTL, base      -0.803    0         +0.025     n/r       0      6.363      release_1_1_eco.rst
+28   2026-12-25  3       ECO trial D (failed)   -1.705    -49.820   +0.011     n/r       68     6.363      release_1_1_eco.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run
