@@ -653,6 +653,7 @@ def main():
     proven = set()
     tried = set()
     queries = []
+    optimistic = [True]
 
     # Old nets claimed as versions of tainted nets, which then no longer carry their old value. The
     # claims follow the tainted nets from the register inputs back, so that only nets that the new
@@ -673,7 +674,8 @@ def main():
                 result.append(old)
             elif (net, zero, negate, old) not in tried:
                 queries.append((net, zero, negate, old))
-                result.append(old)
+                if optimistic[0]:
+                    result.append(old)
         return result
 
     def candidate_versions(net):
@@ -911,17 +913,20 @@ def main():
 
         return new_cells, rewires, redriven, flops, built_reason, realized
 
+    # The first plans take untried candidates, to find the matches worth proving. The later ones take
+    # proved matches alone, and the last of them is the patch, whatever it still asks.
     for attempt in range(8):
+        optimistic[0] = attempt < 4
         queries.clear()
         new_cells, rewires, redriven, flops, built_reason, realized = plan()
         fresh = sorted(set(queries))
         say(f"  plan {attempt + 1}: {len(fresh)} matches to prove")
-        if not fresh:
+        if not fresh or attempt == 7:
             break
         tried.update(fresh)
         proven.update(prove(fresh))
-    else:
-        raise SystemExit("the plan still asks for proofs after eight rounds")
+    if optimistic[0]:
+        raise SystemExit("the last plan took matches that are not proved")
 
     # The patched old netlist, simulated, must give every register input the new netlist's value.
     patched = Netlist.__new__(Netlist)
