@@ -44,14 +44,35 @@ eco-rtl-check:
 	@cd $(BUILD)/eco/rtl_check && patch -s -p1 < $(CURDIR)/eco/release_1_1_rtl.patch
 	@diff -r $(BUILD)/eco/rtl_check/rtl rtl && echo "eco/release_1_1_rtl.patch on release 1.0.1's RTL gives rtl/"
 
-# the new logic, from the synthesized netlists of both RTLs and the layout's netlist
-$(STAMPS)/functional_patch: $(NETLIST) $(RELEASE_BASE_DIR)/layout.md5 FORCE
-	$(call update_stamp,$(NETLIST) $(RELEASE_BASE_SYNTH) $(RELEASE_BASE_DIR)/layout.md5 scripts/eco/functional_patch.py,python3 --version)
+# The patch: release 1.1's change as logic of its own (eco/release_1_1_patch.sv), bound to nets of
+# release 1.0.1's layout (eco/release_1_1_patch.bind). The generator stops where its simulation of
+# the patched netlist differs from release 1.1's synthesized netlist; the equivalence checker then
+# proves the two equal.
+FUNCTIONAL_PATCHED = $(BUILD)/eco/patched.v
+FUNCTIONAL_PATCH_ARGS = --liberty $(STANDARD_CELLS) --layout $(RELEASE_BASE_RESULTS)/eco/6_final.v \
+    --patch $(ECO_PATCH_LOGIC) --new $(NETLIST)
+
+$(STAMPS)/functional_patch: $(NETLIST) $(RELEASE_BASE_DIR)/layout.md5 $(ECO_PATCH_LOGIC) FORCE
+	$(call update_stamp,$(NETLIST) $(ECO_PATCH_LOGIC) $(RELEASE_BASE_DIR)/layout.md5 eco/release_1_1_patch.bind \
+	    scripts/eco/override_patch.py scripts/eco/functional_patch.py,python3 --version)
 
 $(FUNCTIONAL_PATCH): $(STAMPS)/functional_patch
 	mkdir -p $(BUILD)/eco
-	python3 scripts/eco/functional_patch.py --liberty $(STANDARD_CELLS) --base $(RELEASE_BASE_SYNTH) --new $(NETLIST) \
-	    --layout $(RELEASE_BASE_RESULTS)/eco/6_final.v --tcl $@ --report $(BUILD)/eco/patch.rpt
+	python3 scripts/eco/override_patch.py $(FUNCTIONAL_PATCH_ARGS) --bind eco/release_1_1_patch.bind \
+	    --tcl $@ --verilog $(FUNCTIONAL_PATCHED) --report $(BUILD)/eco/patch.rpt
+	$(MAKE) --no-print-directory equivalence-final FINAL_NETLIST=$(FUNCTIONAL_PATCHED) EQUIVALENCE_WORK=$(BUILD)/eco/equivalence
+
+# A binding that takes slice 0's trigger net for its held_trigger net must be refused by the
+# generator's simulation.
+.PHONY: functional-patch-case
+functional-patch-case: $(ECO_PATCH_LOGIC) $(RELEASE_BASE_DIR)/layout.md5 $(NETLIST)
+	mkdir -p $(BUILD)/eco/case
+	sed 's/\b_058979_\b/_058980_/' eco/release_1_1_patch.bind > $(BUILD)/eco/case/patch.bind
+	@if python3 scripts/eco/override_patch.py $(FUNCTIONAL_PATCH_ARGS) --bind $(BUILD)/eco/case/patch.bind \
+	    --tcl $(BUILD)/eco/case/patch.tcl --verilog $(BUILD)/eco/case/patched.v --report $(BUILD)/eco/case/patch.rpt \
+	    > $(BUILD)/eco/case/run.log 2>&1; then echo "the damaged binding was taken"; exit 1; fi
+	@grep -h "simulation:\|differs:" $(BUILD)/eco/case/run.log | head -4
+	@echo "the damaged binding was refused"
 
 $(STAMPS)/functional: $(FUNCTIONAL_PATCH) FORCE
 	$(call update_stamp,$(FUNCTIONAL_PATCH) $(FUNCTIONAL_FILES) $(RELEASE_BASE_DIR)/layout.md5,$(OPENROAD_EXE) -version)

@@ -111,7 +111,7 @@ class Netlist:
                     bits = [f"{name}[{k}]" for k in range(min(high, low), max(high, low) + 1)]
                 (self.inputs if kind == "input" else self.outputs).extend(bits)
         self.instances = {}
-        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", text, re.M | re.S):
             master, name, body = match.groups()
             if master in ("module", "input", "output", "wire", "assign"):
                 continue
