@@ -14,11 +14,11 @@ STAMPS = $(BUILD)/stamps
 NETLIST = $(SYNTH_DIR)/hawkfish_dsc.v
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/eco
-# The layout that the checks and views read. Release 1.1 is to be release 1.0.1's layout with the
-# functional ECO of mk/eco_functional.mk, which is not closed yet, so the checks read the base flow's
-# layout of the current RTL.
-LAYOUT_RESULTS = $(ECO_RESULTS)
+# The layout that the checks and views read: release 1.1 is release 1.0.1's routed layout with the
+# functional ECO of mk/eco_functional.mk. The base flow (make eco) still lays out the current RTL
+# from scratch, but no release is that layout.
 FUNCTIONAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/functional
+LAYOUT_RESULTS = $(FUNCTIONAL_RESULTS)
 PLACED_DEF = $(FLOW_WORK)/hawkfish_dsc_placed.def
 
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
@@ -124,8 +124,8 @@ doc/layout.png: $(LAYOUT_RESULTS)/6_final.gds scripts/layout_picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
 # floorplan and scan targets
-check-floorplan: $(PLACED_DEF)
-	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
+check-floorplan: $(LAYOUT_RESULTS)/6_final.gds
+	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The case holds planted faults: a square die, a line buffer facing away from its corridor, a rate
 # buffer turned and off the grid, link_valid on the east side and no supply taps.

@@ -1,12 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set start_sdc [expr {[info exists ::env(ECO_START_SDC)] ? $::env(ECO_START_SDC) : "../base/6_final.sdc"}]
-load_design 5_test_modes.odb $start_sdc
+# A round starts from the test modes' round, or from an earlier functional round that the caller
+# names, and writes the routed stage or a database of its own name; its extraction and report
+# files carry its name.
+set round_start [expr {[info exists ::env(ECO_ROUND_START)] ? $::env(ECO_ROUND_START) : "5_test_modes.odb"}]
+set round_result [expr {[info exists ::env(ECO_ROUND_RESULT)] ? $::env(ECO_ROUND_RESULT) : "5_route"}]
+set round [expr {[info exists ::env(ECO_ROUND_NAME)] ? $::env(ECO_ROUND_NAME) : "5_eco"}]
+load_design $round_start $start_sdc
 source flow/eco_steps.tcl
 set_propagated_clock [all_clocks]
-extract $::env(RESULTS_DIR)/5_eco.spef
+extract $::env(RESULTS_DIR)/$round.spef
 report_state before
 report_clock_latency -digits 3
 
+# a later round starts from a layout with fill cells
+remove_fill_cells
 take_snapshot
 global_route -start_incremental
 
@@ -31,14 +39,14 @@ place_and_route_changes
 # fill cells and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
-extract $::env(RESULTS_DIR)/5_eco.spef
+extract $::env(RESULTS_DIR)/$round.spef
 report_state after
 
 # worst paths, and the result as the routed stage of this variant
-set report $::env(REPORTS_DIR)/5_eco_timing.rpt
+set report $::env(REPORTS_DIR)/${round}_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report
 report_checks -path_delay max -scenes slow -group_path_count 2 -fields {fanout capacitance slew} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$round_result.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$round_result.sdc

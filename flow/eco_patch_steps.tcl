@@ -342,14 +342,15 @@ proc eco_scan_insert {base_map map_file} {
         dict set origin_of [string map {\\ {}} [$flop getName]] [dict get $origin_of $name]
     }
 
-    # the new chain map: a new flop stands ahead of the flop whose scan input it took
+    # The new chain map: new flops stand ahead of the flop whose scan input they took, in the order
+    # they were inserted, as each later one went between the earlier one and that flop.
     set channel [open $map_file w]
     set lengths {}
     dict for {chain names} $order {
         set position 0
         foreach name $names {
             if {[dict exists $after $name]} {
-                foreach inserted [lreverse [dict get $after $name]] {
+                foreach inserted [dict get $after $name] {
                     lassign $inserted flop origin
                     puts $channel "$chain [incr position] $origin $flop"
                 }

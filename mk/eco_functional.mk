@@ -9,7 +9,7 @@ RELEASE_BASE_SYNTH = $(RELEASE_BASE_DIR)/build/synth/hawkfish_dsc.v
 FUNCTIONAL_START = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/release_1_0_1
 FUNCTIONAL_PATCH = $(BUILD)/eco/patch.tcl
 FUNCTIONAL_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/eco_patch_steps.tcl flow/eco_functional.tcl \
-    flow/eco_test_modes.tcl flow/eco.tcl flow/extract.tcl tools/tools.mk $(SDC_FILES)
+    flow/eco_test_modes.tcl flow/eco.tcl flow/eco_electrical.tcl flow/extract.tcl tools/tools.mk $(SDC_FILES)
 STANDARD_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: release-base functional-patch functional eco-rtl-patch eco-rtl-check
@@ -77,9 +77,12 @@ functional-patch-case: $(ECO_PATCH_LOGIC) $(RELEASE_BASE_DIR)/layout.md5 $(NETLI
 $(STAMPS)/functional: $(FUNCTIONAL_PATCH) FORCE
 	$(call update_stamp,$(FUNCTIONAL_PATCH) $(FUNCTIONAL_FILES) $(RELEASE_BASE_DIR)/layout.md5,$(OPENROAD_EXE) -version)
 
-# The patch round places and routes the new logic, the test modes' round and the functional one
+# The patch round places and routes the new logic, the test modes' round and two functional ones
 # repair timing as on release 1.0.1, and the final report and GDS merge follow. Each round writes a
-# database of its own.
+# database of its own. The second functional round repairs what the first one's routing left: on
+# the first layout (run 29) sign-off found the scan enables of new flops over the slew limit and a
+# new queue bit's output over the load limit, which the first round's estimates had not shown. A
+# last step mends slew and load alone on the routed extraction.
 $(FUNCTIONAL_RESULTS)/6_final.gds: $(STAMPS)/functional
 	mkdir -p $(FUNCTIONAL_START) $(FUNCTIONAL_RESULTS)
 	cp $(RELEASE_BASE_RESULTS)/eco/6_final.odb $(RELEASE_BASE_RESULTS)/eco/6_final.sdc $(FUNCTIONAL_START)/
@@ -89,7 +92,11 @@ $(FUNCTIONAL_RESULTS)/6_final.gds: $(STAMPS)/functional
 	$(FLOW) FLOW_VARIANT=functional RUN_SCRIPT=$(CURDIR)/flow/eco_test_modes.tcl ECO_START_DB=5_functional.odb \
 	    ECO_START_SDC=../release_1_0_1/6_final.sdc RUN_LOG_NAME_STEM=5_eco_test_modes run
 	$(FLOW) FLOW_VARIANT=functional RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_START_SDC=../release_1_0_1/6_final.sdc \
-	    RUN_LOG_NAME_STEM=5_eco run
+	    ECO_ROUND_RESULT=5_eco_1 ECO_ROUND_NAME=5_eco_1 RUN_LOG_NAME_STEM=5_eco_1 run
+	$(FLOW) FLOW_VARIANT=functional RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_START_SDC=../release_1_0_1/6_final.sdc \
+	    ECO_ROUND_START=5_eco_1.odb ECO_ROUND_RESULT=5_eco_2 ECO_ROUND_NAME=5_eco_2 RUN_LOG_NAME_STEM=5_eco_2 run
+	$(FLOW) FLOW_VARIANT=functional RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl ECO_START_SDC=../release_1_0_1/6_final.sdc \
+	    ECO_ROUND_START=5_eco_2.odb RUN_LOG_NAME_STEM=5_eco_electrical run
 	$(FLOW) FLOW_VARIANT=functional do-finish do-gds
 
 # The patch without its last file must not give rtl/.
@@ -105,3 +112,28 @@ eco-rtl-check-case:
 	    echo "the patch without its last file gave rtl/"; exit 1; fi
 	@cat $(BUILD)/eco/rtl_case/diff.txt
 	@echo "the patch without its last file was refused"
+
+# The except list of sign-off's [frozen] check, from release 1.0.1's DEF and the ECO's final DEF.
+# frozen-except writes it; frozen-except-check fails where the committed list is not what the layout
+# gives, and its case where a list with one cell left out is taken.
+FROZEN_EXCEPT = signoff/hawkfish_dsc.frozen.toml
+FROZEN_EXCEPT_ARGS = --start $(RELEASE_BASE_RESULTS)/eco/6_final.def --final $(FUNCTIONAL_RESULTS)/6_final.def \
+    --removed $(FUNCTIONAL_RESULTS)/removed_cells.txt
+
+.PHONY: frozen-except frozen-except-check frozen-except-check-case
+frozen-except: $(FUNCTIONAL_RESULTS)/6_final.gds
+	python3 scripts/eco/frozen_except.py $(FROZEN_EXCEPT_ARGS) --output $(FROZEN_EXCEPT)
+
+frozen-except-check: $(FUNCTIONAL_RESULTS)/6_final.gds
+	@mkdir -p $(BUILD)/eco
+	@python3 scripts/eco/frozen_except.py $(FROZEN_EXCEPT_ARGS) --output $(BUILD)/eco/frozen.toml
+	@diff -q $(FROZEN_EXCEPT) $(BUILD)/eco/frozen.toml > /dev/null || { \
+	    echo "$(FROZEN_EXCEPT) is not what the layout gives: make frozen-except"; exit 1; }
+	@echo "$(FROZEN_EXCEPT) matches the layout"
+
+frozen-except-check-case: $(FUNCTIONAL_RESULTS)/6_final.gds
+	@mkdir -p $(BUILD)/eco/frozen_case
+	@awk '/^    '"'"'/ && !done { done = 1; next } { print }' $(FROZEN_EXCEPT) > $(BUILD)/eco/frozen_case/frozen.toml
+	@if $(MAKE) --no-print-directory frozen-except-check FROZEN_EXCEPT=$(BUILD)/eco/frozen_case/frozen.toml \
+	    > $(BUILD)/eco/frozen_case/run.log 2>&1; then echo "a list with one cell left out was taken"; exit 1; fi
+	@echo "a list with one cell left out was refused"

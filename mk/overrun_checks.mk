@@ -58,3 +58,36 @@ overrun-checks:
 	$(call overrun_case,overrun_latency_case,+test=chunk_errors,overrun check: .* cycles after the parse.*past 64)
 	@runs=$$(wc -l < $(OVERRUN_DIR)/summary.txt); failed=$$(grep -c "^FAIL" $(OVERRUN_DIR)/summary.txt); \
 	echo "overrun checks: $$((runs - failed)) of $$runs runs pass"; test "$$failed" = 0
+
+# The directed overrun cases and the random chunks of seed 11, which stalled release 1.0.1, on the
+# final routed netlist. The latency check binds into RTL modules that the flat netlist does not keep,
+# so these runs go without it. The liveness assertion sits at the bench's ports and stays in.
+OVERRUN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+OVERRUN_NETLIST_DIR = $(BUILD)/overrun_netlist
+OVERRUN_NETLIST_SOURCES = $(OVERRUN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(OVERRUN_BENCH)
+OVERRUN_NETLIST_RUNS = +test=chunk_errors +test=random_chunks~+seed=11
+OVERRUN_NETLIST_TIMEOUT = 900
+
+# A run passes on exit status 0 and its BENCH PASS line. A timeout or a crash leaves a nonzero status.
+define overrun_netlist_run
+	@log=$(OVERRUN_NETLIST_DIR)/$(1).log; start=$$(date +%s); \
+	timeout --kill-after=60 $(OVERRUN_NETLIST_TIMEOUT) $(OVERRUN_NETLIST_SIMULATE) $(OVERRUN_NETLIST_SOURCES) \
+	    --top hawkfish_dsc_tb $(2) > $$log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	share=$$(sed -n 's/^FIGURE liveness_bound_permille \([0-9]*\)$$/\1/p' $$log | tail -1); \
+	verdict=FAIL; \
+	if [ "$$status" = 0 ] && grep -q "^BENCH PASS" $$log; then verdict=PASS; fi; \
+	printf '%-4s  %-24s  exit %s, wall time %s s, liveness %s per mille of the bound\n' \
+	    $$verdict $(1) $$status $$seconds "$${share:-unseen}" | tee -a $(OVERRUN_NETLIST_DIR)/summary.txt; \
+	grep -h "^error: \|^BENCH FAIL" $$log | head -4 || true
+
+endef
+
+.PHONY: overrun-netlist
+
+# The runs go one at a time.
+overrun-netlist:
+	@rm -rf $(OVERRUN_NETLIST_DIR) && mkdir -p $(OVERRUN_NETLIST_DIR)
+	@test -f $(OVERRUN_NETLIST) || { echo "no netlist at $(OVERRUN_NETLIST)"; exit 1; }
+	$(foreach run,$(OVERRUN_NETLIST_RUNS),$(call overrun_netlist_run,$(call overrun_run_name,$(subst ~, ,$(run))),$(subst ~, ,$(run))))
+	@runs=$$(wc -l < $(OVERRUN_NETLIST_DIR)/summary.txt); failed=$$(grep -c "^FAIL" $(OVERRUN_NETLIST_DIR)/summary.txt); \
+	echo "overrun runs on the netlist: $$((runs - failed)) of $$runs pass"; test "$$failed" = 0

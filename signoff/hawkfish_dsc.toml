@@ -1,13 +1,18 @@
-include = "signoff/hawkfish_dsc.limits.toml"
+include = ["signoff/hawkfish_dsc.limits.toml", "signoff/hawkfish_dsc.frozen.toml"]
 design = "design.json"
 patience = 2
 # the four scan clocks come from one test controller with fixed edges 10 ns apart
 related_clocks = [["scan_clk_0", "scan_clk_1"], ["scan_clk_0", "scan_clk_2"], ["scan_clk_0", "scan_clk_3"], ["scan_clk_1", "scan_clk_2"], ["scan_clk_1", "scan_clk_3"], ["scan_clk_2", "scan_clk_3"]]
 
+# Release 1.1: release 1.0.1's routed layout with the functional ECO (mk/eco_functional.mk)
 [files]
 synth = "build/synth/hawkfish_dsc.v"
-def = "build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/hawkfish_dsc/functional/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/hawkfish_dsc/functional/6_final.gds"
+
+[frozen]
+start = "build/release_1_0_1/build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[mode]]
 name = "func"
