@@ -8,3 +8,4 @@ RESET_STATE_NETLIST_SIMULATE = $(SIMULATE) -nospecify --top reset_state_tb --see
 # memory BIST with a stuck read data bit, four-state, on the RTL and on the final netlist
 MBIST_FAULT_SIMULATE = $(SIMULATE) --threads 4 --timescale 1ns/1ps --seed 1
 MBIST_FAULT_NETLIST_SIMULATE = $(SIMULATE) -nospecify --threads 4 --timescale 1ns/1ps --seed 1 -DNETLIST
+OVERRUN_NETLIST_SIMULATE = $(SIMULATE) -nospecify --threads 2 --build-threads 2 --timescale 1ns/1ps --seed 1
