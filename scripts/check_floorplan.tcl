@@ -48,15 +48,24 @@ check {$width * $height <= 7.0e6} [format "die area %.3f mm2, at most 7 mm2" [ex
 # routing layers
 check {[dict get $settings MAX_ROUTING_LAYER] eq "TopMetal1"} "top routing layer [dict get $settings MAX_ROUTING_LAYER]"
 check {[dict get $settings MIN_ROUTING_LAYER] eq "Metal2"} "lowest signal layer [dict get $settings MIN_ROUTING_LAYER]"
+# signal wires above TopMetal1, read from the DEF's NETS section (a placed DEF has none)
 set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
+set high_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend high_layers [$layer getName] }
+}
 set high_wires 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    foreach layer $high_layers {
+        if {[regexp "\\m$layer\\M" $line]} { incr high_wires }
     }
 }
+close $channel
 check {$high_wires == 0} "no signal wire above TopMetal1 ($high_wires found)"
 
 # supply taps: five on TopMetal1 for each rail, at the four corners and the centre
