@@ -128,14 +128,16 @@ check-floorplan: $(LAYOUT_RESULTS)/6_final.gds
 	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The case holds planted faults: a square die, a line buffer facing away from its corridor, a rate
-# buffer turned and off the grid, link_valid on the east side and no supply taps.
+# buffer turned and off the grid, link_valid on the east side and wired on TopMetal2, and no supply
+# taps.
 check-floorplan-case:
 	@mkdir -p $(BUILD)/checks
 	@if FLOW_HOME=$(FLOW_HOME) CHECK_DEF=tests/cases/floorplan_faults.def openroad -exit -no_splash \
 	    scripts/check_floorplan.tcl > $(BUILD)/checks/floorplan_faults.log 2>&1; then \
 	    echo "check_floorplan passed the case with faults"; exit 1; fi
 	@for fault in "aspect 1.11" "line_buffer.u_macro pins face the corridor" "rate_buffer.u_macro orientation R90" \
-	    "rate_buffer.u_macro on the manufacturing grid" "link_valid on the east side" "VDD taps: 0"; do \
+	    "rate_buffer.u_macro on the manufacturing grid" "link_valid on the east side" "VDD taps: 0" \
+	    "no signal wire above TopMetal1"; do \
 	    grep -q "^FAIL .*$$fault" $(BUILD)/checks/floorplan_faults.log || { echo "missed: $$fault"; exit 1; }; done
 	@echo "check_floorplan failed the case with faults on each planted fault"
 

@@ -19,7 +19,8 @@ PINS 2 ;
         + PLACED ( 1000000 1799900 ) N ;
 END PINS
 NETS 2 ;
-    - link_valid ( PIN link_valid ) + USE SIGNAL ;
+    - link_valid ( PIN link_valid ) + USE SIGNAL
+      + ROUTED TopMetal2 ( 1999900 900000 ) ( 1900000 * ) ;
     - core_clk ( PIN core_clk ) + USE CLOCK ;
 END NETS
 END DESIGN
