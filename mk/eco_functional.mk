@@ -137,3 +137,9 @@ frozen-except-check-case: $(FUNCTIONAL_RESULTS)/6_final.gds
 	@if $(MAKE) --no-print-directory frozen-except-check FROZEN_EXCEPT=$(BUILD)/eco/frozen_case/frozen.toml \
 	    > $(BUILD)/eco/frozen_case/run.log 2>&1; then echo "a list with one cell left out was taken"; exit 1; fi
 	@echo "a list with one cell left out was refused"
+
+# picture of the ECO's cells for the README
+ECO_PICTURE_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+doc/eco_cells.png: $(FUNCTIONAL_RESULTS)/6_final.gds scripts/eco/eco_picture.py
+	python3 scripts/eco/eco_picture.py --def $(FUNCTIONAL_RESULTS)/6_final.def --png $@ --lef $(ECO_PICTURE_LEFS)
