@@ -36,4 +36,4 @@ signoff-own:
 	scripts/ci_steps.sh scan-shift scan-shift-case reset-state reset-state-netlist clock-tree clock-tree-case \
 	    scan-stitch-case equivalence-final equivalence-fault check-floorplan check-floorplan-case shift-ir shift-ir-case \
 	    decap-report decap-report-case mbist-fault mbist-fault-netlist mbist-fault-case overrun-checks eco-rtl-check eco-rtl-check-case functional-patch-case \
-	    frozen-except-check frozen-except-check-case overrun-netlist
+	    frozen-except-check frozen-except-check-case bench-netlist

@@ -59,13 +59,18 @@ overrun-checks:
 	@runs=$$(wc -l < $(OVERRUN_DIR)/summary.txt); failed=$$(grep -c "^FAIL" $(OVERRUN_DIR)/summary.txt); \
 	echo "overrun checks: $$((runs - failed)) of $$runs runs pass"; test "$$failed" = 0
 
-# The directed overrun cases and the random chunks of seed 11, which stalled release 1.0.1, on the
-# final routed netlist. The latency check binds into RTL modules that the flat netlist does not keep,
-# so these runs go without it. The liveness assertion sits at the bench's ports and stays in.
+# Sign-off's twelve bench runs, whose chunk_errors runs hold the directed overrun cases, and the
+# random chunks of seed 11, which stalled release 1.0.1, on the final routed netlist (sign-off's own
+# gate-level runs take the synthesized netlist). The latency check binds into RTL modules that the
+# flat netlist does not keep, so these runs go without it. The liveness assertion sits at the
+# bench's ports and stays in. The resets run starts from the simulator's own start state, not from
+# the random one that sign-off's run asks of its simulator.
 OVERRUN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 OVERRUN_NETLIST_DIR = $(BUILD)/overrun_netlist
 OVERRUN_NETLIST_SOURCES = $(OVERRUN_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(OVERRUN_BENCH)
-OVERRUN_NETLIST_RUNS = +test=chunk_errors +test=random_chunks~+seed=11
+OVERRUN_NETLIST_RUNS = +test=workload +test=flat_busy +test=flat_busy~+seed=1 +test=chunk_errors +test=chunk_errors~+seed=2 \
+    +test=framing~+seed=3 +test=formats~+seed=4 +test=history~+seed=5 +test=resets +test=registers +test=mbist \
+    +test=test_mode +test=random_chunks~+seed=11
 OVERRUN_NETLIST_TIMEOUT = 900
 
 # A run passes on exit status 0 and its BENCH PASS line. A timeout or a crash leaves a nonzero status.
@@ -82,12 +87,12 @@ define overrun_netlist_run
 
 endef
 
-.PHONY: overrun-netlist
+.PHONY: bench-netlist
 
 # The runs go one at a time.
-overrun-netlist:
+bench-netlist:
 	@rm -rf $(OVERRUN_NETLIST_DIR) && mkdir -p $(OVERRUN_NETLIST_DIR)
 	@test -f $(OVERRUN_NETLIST) || { echo "no netlist at $(OVERRUN_NETLIST)"; exit 1; }
 	$(foreach run,$(OVERRUN_NETLIST_RUNS),$(call overrun_netlist_run,$(call overrun_run_name,$(subst ~, ,$(run))),$(subst ~, ,$(run))))
 	@runs=$$(wc -l < $(OVERRUN_NETLIST_DIR)/summary.txt); failed=$$(grep -c "^FAIL" $(OVERRUN_NETLIST_DIR)/summary.txt); \
-	echo "overrun runs on the netlist: $$((runs - failed)) of $$runs pass"; test "$$failed" = 0
+	echo "bench runs on the final netlist: $$((runs - failed)) of $$runs pass"; test "$$failed" = 0
