@@ -70,7 +70,7 @@ equivalence-fault: $(NETLIST) $(FINAL_NETLIST)
 	tclsh tools/remove_port.tcl $(NETLIST) $(EQUIVALENCE_WORK)/fault/inputs/golden.v hawkfish_dsc scan_out
 	tclsh tools/remove_port.tcl $(FINAL_NETLIST) $(EQUIVALENCE_WORK)/fault/netlist.v hawkfish_dsc scan_out
 	tclsh tools/swap_pins.tcl $(EQUIVALENCE_WORK)/fault/netlist.v $(EQUIVALENCE_WORK)/fault/inputs/netlist.v \
-	    'sg13g2_nor2b_[0-9]+' A B_N u_config.request_word | tee $(EQUIVALENCE_WORK)/fault/swapped.txt
+	    'sg13g2_nand2b_[0-9]+' A_N B u_config.request_word | tee $(EQUIVALENCE_WORK)/fault/swapped.txt
 	rm $(EQUIVALENCE_WORK)/fault/netlist.v
 	$(call equivalence_job_file,$(EQUIVALENCE_WORK)/fault,tools/equivalence_netlist.yaml)
 	cd $(EQUIVALENCE_WORK)/fault && { $(EQUIVALENCE_CHECK) job.yaml > run.log 2>&1; status=$$?; \
