@@ -101,14 +101,17 @@ F3    A stall was found only by a test that         high      A liveness rule: a
                                                               concealment and the ring's last lines at  the formats run showed that the
                                                               the pixel rate, counting every pixel      waiting pixels of earlier pictures
                                                               still to be shown.                        count
-F4    An ECO on a layout that make rebuilds from    high      The base is rebuilt from release 1.0.1's  make release-base; make functional  open
-      edited scripts is not the released layout.              commit with its DEF's MD5 checked; the    not closed
-                                                              ECO is a stage of its own, and any grid
-                                                              change a step of it.
-F5    New flops and their leaves can break the      medium    New flops become scan flops in chains of  make functional (chains 1,203 to    open
-      chains' balance, the tree's fanout and the              their own clock, on leaves of their own   1,243 flops); the [frozen] check
-      frozen placement unseen.                                root at the tree's depth; [frozen] lists  and the clock-tree check on the
-                                                              added, moved and resized cells by group.  new leaves not yet run
+F4    An ECO on a layout that make rebuilds from    high      The base is rebuilt from release 1.0.1's  make release-base from a clean      closed
+      edited scripts is not the released layout.              commit with its DEF's MD5 checked; the    clone (DEF MD5 3f90ca09...);
+                                                              ECO is a stage of its own, and any grid   make functional on it; no grid
+                                                              change a step of it.                      change was needed (current density
+                                                                                                        passes)
+F5    New flops and their leaves can break the      medium    New flops become scan flops in chains of  make functional (chains 1,203 to    closed
+      chains' balance, the tree's fanout and the              their own clock, on leaves of their own   1,243 flops), make scan-shift on
+      frozen placement unseen.                                root at the tree's depth; [frozen] lists  the new chain map, make clock-tree
+                                                              added, moved and resized cells by group.  on the new leaves, sign-off's
+                                                                                                        [frozen] check (run 31 and the
+                                                                                                        release run)
 ====  ============================================  ========  ========================================  ==================================  ======
 
 One claim of the first review was not adopted: that staggered chain crossings

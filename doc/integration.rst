@@ -9,15 +9,17 @@ modes. ``make handoff`` builds them from the committed sources into
 chains are in the generated "Integration tables" document, taken from the
 views of the release layout.
 
-The RTL on main is release 1.1, which adds the slice overrun (specification,
-"Slice overrun"): ``STATUS.OVERRUN``, bit 4 of ``IRQ_STATUS`` and
-``IRQ_ENABLE`` (OVERRUN, which drives ``cfg_irq`` like the other four), and the
-16-bit ``SLICEn_OVERRUNS`` counters at ``0x118 + 0x20 * s``. Software tells an
-overrun from a chunk error by these bits, since a slice whose outcome is a
-chunk error or lost framing counts no overrun. Release 1.1 is to be release
-1.0.1's layout with a functional ECO, which is not closed, so the committed
-views are still release 1.0.1's (commit 8338910), whose registers lack these
-bits.
+Release 1.1 adds the slice overrun (specification, "Slice overrun"):
+``STATUS.OVERRUN``, bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (OVERRUN, which
+drives ``cfg_irq`` like the other four), and the 16-bit ``SLICEn_OVERRUNS``
+counters at ``0x118 + 0x20 * s``. Software tells an overrun from a chunk error
+by these bits, since a slice whose outcome is a chunk error or lost framing
+counts no overrun. Release 1.1's layout is release 1.0.1's with a functional
+ECO: ports, pins, pin order, outline and the placement of every cell that the
+ECO did not add, resize or list stay as they were (sign-off's [frozen] check),
+so a top built for release 1.0.1 keeps its floorplan and routing to the
+block. The views are rebuilt from release 1.1's layout; their timing differs
+from release 1.0.1's by the ECO's repairs.
 
 Views
 -----
@@ -201,20 +203,21 @@ corners of the core and its centre, where the chip's TopMetal2 grid must
 connect. The static drop limit of the block is 1.6% of the supply at its own
 workload's power, which is 2% at 1.25 times the heavier load. The chip's own
 grid drop comes on top of this. The block's own share, with the chip's
-grid taken as ideal at the five taps: 1.15% on VDD and 1.21% on VSS at the
-functional workload's 166.6 mW, and 1.12% and 1.17% at the shift workload's
-151.7 mW (sign-off run 23 and ``make shift-ir`` on its layout), against the
-block's limit of 1.6%. The supply taps' places are in the integration tables.
+grid taken as ideal at the five taps: 1.15% on VDD and 1.22% on VSS at the
+functional workload's 167.95 mW, and 1.19% and 1.19% at the shift workload's
+155.2 mW (sign-off run 32 on release 1.1's layout, and ``make shift-ir`` on
+it), against the block's limit of 1.6%. The supply taps' places are in the integration tables.
 
 Each tap carries 25 to 68 mA of the functional workload's current at 1.25
 times the load. ``make current-density`` holds every grid segment and via
 array of both rails to the technology LEF's current density limits at that
-load. On TopMetal1 the worst tap is at 40% of its limit, the TopVia1 arrays
-under the taps at 26%, the via stacks under the centre taps at 24% and the
-SRAM supply pins' Metal4 at 42%. The highest figures of the grid itself are
-92% on two Metal1 rails and 91% on the VSS ring's Metal5 beside the north-east
-VSS tap, where 7.3 mA from that tap's arrays runs 22 um to the first TopMetal1
-strap. The grid solver gives each cell supply pin a node of its own, tied to
+load. On release 1.1's layout the worst TopMetal1 tap is at 40% of its
+limit, the TopVia1 arrays under the taps at 32%, the via stacks under the
+centre taps at 24% and the SRAM supply pins' Metal4 at 42%. The highest figures
+of the grid itself are 94% on a VSS Metal1 rail at the south-east VSS tap
+(92% on release 1.0.1) and 91% on the VSS ring's Metal5 beside the north-east
+VSS tap, where 9.1 mA at 1.25 times the load runs from that tap's arrays to
+the first TopMetal1 strap. The grid solver gives each cell supply pin a node of its own, tied to
 every shape of the pin, and writes no current for those ties, so where two
 cells' pin fingers overlap across a rail its Metal1 segments carry a row
 current (up to 122% there) that leaves its nodes out of balance. Those
@@ -243,7 +246,7 @@ What the abstract leaves out
   than the block, routes the top from Metal2 to TopMetal2 with the flow's
   tracks and layer settings, and finds every pin reached, no router or DRC
   marker at the block edge and no top wire over the block.
-- The scan chain order, which is in ``build/flow/.../base/scan_chains.txt``
+- The scan chain order, which is in ``build/flow/.../functional/scan_chains.txt``
   and in the chain table of the integration tables, not in the views.
 - Path delay exceptions at the ports, which a Liberty view cannot hold. The
   views carry other arcs in their place, or none, as below.

@@ -16,7 +16,11 @@ from clean clones, on the same layout, and run 25 sign-off's DRC alone with
 the kit's extra rules on that layout. Run 27 is CI's layout check on the base
 flow's layout of the release 1.1 RTL, twice from clean clones, and run 28 the
 fourth trial of release 1.1's functional ECO on release 1.0.1's layout, whose
-figures are the flow's own after its ECO rounds. Their WNS is the worst over
+figures are the flow's own after its ECO rounds. Runs 29 to 31 are sign-off's
+slack, electrical and [frozen] checks on the layouts of release 1.1's
+functional ECO by override, run 32 the whole sign-off run on the last of them
+with ``--record``, and run 33 the release run of release 1.1 from a clean
+clone. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -52,14 +56,20 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 26   2026-12-25  3       release 1.0.1 (PASS)   +0.187    0         +0.046     6         0      6.363      release_1_0_1.rst
 27   2026-12-25  3       CI, 1.1 RTL, base      -0.803    0         +0.025     n/r       0      6.363      release_1_1_eco.rst
 28   2026-12-25  3       ECO trial D (failed)   -1.705    -49.820   +0.011     n/r       68     6.363      release_1_1_eco.rst
+29   2026-12-25  3       sign-off, ECO round 1  -0.070    -0.070    +0.048     n/r       0      6.363      release_1_1_eco.rst
+30   2026-12-25  3       sign-off, ECO round 2  +0.027    0         +0.048     n/r       0      6.363      release_1_1_eco.rst
+31   2026-12-25  3       sign-off, ECO final    +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
+32   2026-12-25  3       sign-off (PASS)        +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
+33   2026-12-25  3       release 1.1 (PASS)     +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run
 --record``): run 18 recorded every figure, and run 20 renewed the three
 figures of the exceptions check. Run 22 was recorded in a working copy of the
-branch ``global-route-straps`` and its record never reached main. Run 23, on
-the layout that main now builds, renewed every figure, and the release run 24
-compared against it and passed.
+branch ``global-route-straps`` and its record never reached main. Run 23
+renewed every figure, and the release runs 24 and 26 compared against it and
+passed. Run 32, on release 1.1's layout, renewed every figure and added the
+bench's liveness share.
 
 ``timing_release_1_0.rst`` lists the 10 worst hold and setup endpoints of
 each mode on the release layout, and ``timing_and_ir_run21.rst`` those of the
