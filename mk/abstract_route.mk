@@ -37,7 +37,9 @@ route_check = tclsh scripts/abstract/route_check.tcl $(TRIAL_PLATFORM)/lef/sg13g
 
 # The routed top with the block's and the cells' layout, cut to a band round the block edge, and the
 # kit's DRC on it. The DRC exits 1 on any marker, and the cut always leaves some, so the judge reads
-# its log and markers. Density is left out, as a band says nothing of it.
+# its log and markers. Density is left out, as a band says nothing of it. The judge also checks that
+# each top net that ends at a block pin touches the block's drawn pin of that name and no other,
+# which no DRC rule sees.
 define route_band
 $(PYTHON_EXE) scripts/abstract/route_band.py cut --lef $(TRIAL_LEFS) $(2) $(TRIAL_BAND_OPTIONS) --def $(1)/routed.def \
     --gds $(TRIAL_PLATFORM)/gds/sg13g2_stdcell.gds $(ABSTRACT_VIEWS_DIR)/hawkfish_dsc.gds --band $(1)/band.gds
@@ -47,7 +49,8 @@ status=0; $(PYTHON_EXE) $(TRIAL_DRC) --path=$(1)/band.gds --topcell=hawkfish_dsc
     test $$status -le 1 || { tail -20 $(1)/drc.log; echo "BAND FAIL: the DRC exited $$status"; exit 1; }
 endef
 route_band_judge = $(PYTHON_EXE) scripts/abstract/route_band.py judge --lef $(TRIAL_LEFS) $(2) $(TRIAL_BAND_OPTIONS) \
-    --def $(1)/routed.def --log $(1)/drc.log --markers $(1)/drc/band_hawkfish_dsc_route_top_band_full.lyrdb
+    --def $(1)/routed.def --log $(1)/drc.log --markers $(1)/drc/band_hawkfish_dsc_route_top_band_full.lyrdb \
+    --block-gds $(ABSTRACT_VIEWS_DIR)/hawkfish_dsc.gds
 
 .PHONY: abstract-route-check abstract-route-case
 
@@ -64,8 +67,10 @@ $(TRIAL_WORK)/band.log: $(TRIAL_WORK)/routed.def $(ABSTRACT_VIEWS_DIR)/hawkfish_
 	$(call route_band,$(TRIAL_WORK),$(ABSTRACT_LEF))
 	$(call route_band_judge,$(TRIAL_WORK),$(ABSTRACT_LEF)) | tee $@
 
-# The session must finish, and the check and the band's DRC must fail on the moved pin and name no
-# other net.
+# The session must finish, and the route check and the band's judge must fail on the moved pin and
+# name no other net. The band's judge must find that cfg_ack misses its drawn pin; DRC markers at its
+# wiring come only where the block has metal beside the moved pin, so they are allowed but not asked
+# for (release 1.0.1's layout had some there, release 1.1's has none).
 abstract-route-case: $(ABSTRACT_LEF) $(TRIAL_LIBERTY) $(TRIAL_FILES) scripts/abstract/route_check.tcl \
     $(ABSTRACT_VIEWS_DIR)/hawkfish_dsc.gds scripts/abstract/route_band.py
 	@mkdir -p $(TRIAL_CASE)
@@ -85,8 +90,10 @@ abstract-route-case: $(ABSTRACT_LEF) $(TRIAL_LIBERTY) $(TRIAL_FILES) scripts/abs
 	@if $(call route_band_judge,$(TRIAL_CASE),$(TRIAL_CASE)/moved.lef) > $(TRIAL_CASE)/band.log 2>&1; then \
 	    echo "the band's DRC passed a pin under the obstruction"; exit 1; fi
 	@grep "^BAND FAIL" $(TRIAL_CASE)/band.log
-	@grep -q "^BAND FAIL: [0-9]* markers of .*, at the wiring of $(TRIAL_CASE_PIN)$$" $(TRIAL_CASE)/band.log || \
-	    { echo "missed: markers at the wiring of $(TRIAL_CASE_PIN)"; exit 1; }
+	@grep -q "^BAND FAIL: net $(TRIAL_CASE_PIN) does not reach the drawn pin $(TRIAL_CASE_PIN) of the block$$" \
+	    $(TRIAL_CASE)/band.log || { echo "missed: $(TRIAL_CASE_PIN) off its drawn pin"; exit 1; }
+	@if grep "^BAND FAIL: net " $(TRIAL_CASE)/band.log | grep -v "^BAND FAIL: net $(TRIAL_CASE_PIN) "; then \
+	    echo "the band's judge named other nets than $(TRIAL_CASE_PIN)"; exit 1; fi
 	@if grep "^BAND FAIL: [0-9]* markers of " $(TRIAL_CASE)/band.log | grep -v ", at the wiring of $(TRIAL_CASE_PIN)$$"; then \
 	    echo "the band's DRC has markers away from $(TRIAL_CASE_PIN)"; exit 1; fi
-	@echo "the route check and the band's DRC failed the top with $(TRIAL_CASE_PIN) moved into the block, on $(TRIAL_CASE_PIN) alone"
+	@echo "the route check and the band's judge failed the top with $(TRIAL_CASE_PIN) moved into the block, on $(TRIAL_CASE_PIN) alone"

@@ -17,6 +17,7 @@ parser.add_argument("--gds", nargs="+")
 parser.add_argument("--band")
 parser.add_argument("--markers")
 parser.add_argument("--log")
+parser.add_argument("--block-gds")
 arguments = parser.parse_args()
 
 
@@ -117,6 +118,7 @@ for item in database.each_item():
             counted.setdefault(rule, []).append(box)
         break
 # nets of the top's wiring at each marker, for the report
+faults = 0
 for rule, boxes in sorted(counted.items()):
     nets = set()
     for box in boxes:
@@ -127,5 +129,99 @@ for rule, boxes in sorted(counted.items()):
     print(f"BAND FAIL: {len(boxes)} markers of {rule}, the first at {boxes[0]}, at the wiring of"
           f" {', '.join(sorted(nets)) if nets else 'no top net'}")
 if counted:
-    fail(f"{sum(len(boxes) for boxes in counted.values())} markers outside the block or within {judged} um of its edge")
-print(f"BAND PASS: no marker outside the block or within {judged} um of its edge ({cut} at the cut {arguments.depth} um inside)")
+    print(f"BAND FAIL: {sum(len(boxes) for boxes in counted.values())} markers outside the block or within {judged} um"
+          f" of its edge")
+    faults += 1
+
+# The DRC sees spacing and width, not which net a shape belongs to: a top wire that ends on a pin
+# shape in the LEF but away from the block's drawn pin, over empty block area, or that lands on
+# another pin, breaks no rule. So each net of the top that ends at a block pin must touch, on a layer
+# of the block's drawn pin shapes (datatype 2, named by a label on datatype 25), the drawn pin of that
+# name, and no drawn pin of another name.
+if not arguments.block_gds:
+    fail("no --block-gds for the connection check at the block's pins")
+block_layout = db.Layout()
+block_layout.read(arguments.block_gds)
+block_cell = block_layout.cell(arguments.block)
+if block_cell is None:
+    fail(f"no cell {arguments.block} in {arguments.block_gds}")
+placement = blocks[0].dcplx_trans
+pins = {}
+for index in block_layout.layer_indexes():
+    info = block_layout.get_info(index)
+    if info.datatype != 2:
+        continue
+    label_index = block_layout.find_layer(info.layer, 25)
+    labels = []
+    if label_index is not None:
+        labels = [(shape.text_dpos, shape.text_string) for shape in block_cell.shapes(label_index).each()
+                  if shape.is_text()]
+    for shape in block_cell.shapes(index).each():
+        if shape.is_text():
+            continue
+        box = shape.dbox if shape.is_box() else shape.dpolygon.bbox()
+        names = {name for position, name in labels if box.contains(position)}
+        if len(names) != 1:
+            fail(f"a drawn pin shape on {info.layer}/2 at {box} with {len(names)} labels in {arguments.block_gds}")
+        pins.setdefault(info.layer, []).append((names.pop(), (placement * box).to_itype(layout.dbu)))
+if not pins:
+    fail(f"no drawn pin shapes in {arguments.block_gds}")
+
+# the block's pin of each net, from the DEF
+with open(arguments.def_file) as source:
+    definition = source.read()
+component = None
+for line in definition[definition.index("\nCOMPONENTS"):definition.index("\nEND COMPONENTS")].splitlines():
+    words = line.split()
+    if len(words) >= 3 and words[0] == "-" and words[2] == arguments.block:
+        component = words[1]
+if component is None:
+    fail(f"no component of {arguments.block} in {arguments.def_file}")
+net_pins = {}
+nets_text = definition[definition.index("\nNETS"):definition.index("\nEND NETS")]
+for entry in nets_text.split("\n    - ")[1:]:
+    header = entry.split("+")[0].split()
+    name = header[0]
+    words = header[1:]
+    for position in range(0, len(words) - 3, 4):
+        if words[position] == "(" and words[position + 1] == component and words[position + 3] == ")":
+            net_pins.setdefault(name, []).append(words[position + 2])
+if not net_pins:
+    fail(f"no net of {arguments.def_file} ends at a pin of {component}")
+
+# the top's wiring of each net, by layer
+wiring = {}
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 0 or info.layer not in pins:
+        continue
+    for shape in top.shapes(index).each():
+        for value in shape.properties().values():
+            wiring.setdefault((str(value), info.layer), db.Region()).insert(shape.polygon)
+
+reached = 0
+for name, block_pins in sorted(net_pins.items()):
+    for pin in block_pins:
+        touched = False
+        for layer, shapes in pins.items():
+            region = wiring.get((name, layer))
+            if region is None:
+                continue
+            for pin_name, box in shapes:
+                if region.interacting(db.Region(box)).is_empty():
+                    continue
+                if pin_name == pin:
+                    touched = True
+                else:
+                    print(f"BAND FAIL: net {name} touches the drawn pin {pin_name} of the block on layer {layer}"
+                          f" at {box.to_dtype(layout.dbu)}")
+                    faults += 1
+        if touched:
+            reached += 1
+        else:
+            print(f"BAND FAIL: net {name} does not reach the drawn pin {pin} of the block")
+            faults += 1
+if faults:
+    fail(f"{faults} faults at the block edge")
+print(f"BAND PASS: no marker outside the block or within {judged} um of its edge ({cut} at the cut {arguments.depth} um"
+      f" inside); {reached} nets reach their drawn block pins, none touches another")
