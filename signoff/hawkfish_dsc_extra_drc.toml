@@ -6,8 +6,9 @@ related_clocks = [["scan_clk_0", "scan_clk_1"], ["scan_clk_0", "scan_clk_2"], ["
 
 [files]
 synth = "build/synth/hawkfish_dsc.v"
-def = "build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.gds"
+# Release 1.1's layout (make functional), as in the block's configuration
+def = "build/flow/results/ihp-sg13g2/hawkfish_dsc/functional/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/hawkfish_dsc/functional/6_final.gds"
 
 [[mode]]
 name = "func"
