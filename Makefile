@@ -157,5 +157,6 @@ include mk/density.mk
 include mk/abstract_route.mk
 include mk/index_checks.mk
 include mk/overrun_checks.mk
+include mk/overrun_register_rows.mk
 include tools/eco_patch.mk
 include mk/eco_functional.mk

@@ -23,7 +23,7 @@ layout-check: functional
 
 ci:
 	scripts/ci_steps.sh model-test function-check synth equivalence-synth functional-patch-case functional layout-check \
-	    check-floorplan check-floorplan-case equivalence-final scan-stitch-case
+	    check-floorplan check-floorplan-case equivalence-final scan-stitch-case overrun-register-rows
 
 # the whole sign-off, then the project's own checks on the same layout
 # A release gives SIGNOFF_FLAGS=--release, under which nothing may be open.
@@ -35,5 +35,5 @@ signoff: functional abstract-views
 signoff-own:
 	scripts/ci_steps.sh scan-shift scan-shift-case reset-state reset-state-netlist clock-tree clock-tree-case \
 	    scan-stitch-case equivalence-final equivalence-fault check-floorplan check-floorplan-case shift-ir shift-ir-case \
-	    decap-report decap-report-case mbist-fault mbist-fault-netlist mbist-fault-case overrun-checks eco-rtl-check eco-rtl-check-case functional-patch-case \
+	    decap-report decap-report-case mbist-fault mbist-fault-netlist mbist-fault-case overrun-checks overrun-register-rows eco-rtl-check eco-rtl-check-case functional-patch-case \
 	    frozen-except-check frozen-except-check-case bench-netlist
