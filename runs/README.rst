@@ -19,8 +19,8 @@ fourth trial of release 1.1's functional ECO on release 1.0.1's layout, whose
 figures are the flow's own after its ECO rounds. Runs 29 to 31 are sign-off's
 slack, electrical and [frozen] checks on the layouts of release 1.1's
 functional ECO by override, run 32 the whole sign-off run on the last of them
-with ``--record``, and run 33 the release run of release 1.1 from a clean
-clone. Their WNS is the worst over
+with ``--record``, and runs 33 and 34 the release runs of release 1.1 from
+clean clones of commits b34bc0c and 7a3ad74. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -61,6 +61,7 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 31   2026-12-25  3       sign-off, ECO final    +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
 32   2026-12-25  3       sign-off (PASS)        +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
 33   2026-12-25  3       release 1.1 (PASS)     +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
+34   2026-12-25  3       release 1.1 (PASS)     +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run

@@ -405,6 +405,72 @@ um of its edge``), and the target stopped ``make handoff`` there with exit 2,
 after every view and check. The band part's planted fault needs a new place
 on release 1.1's LEF; listed.
 
+The trial top's planted pin
+---------------------------
+
+``abstract-route-case`` moves ``cfg_ack`` 20 um south in the LEF, under the
+block's obstruction, routes the trial top to it and cuts the band round the
+block edge for the kit's DRC. On release 1.0.1 the band showed two M3.b and two
+M4.b markers at ``cfg_ack``'s wiring. They came from the block's own wires
+beside the moved pin: a Metal3 wire at (1791.5, 1790.26) to (1794.0, 1790.66)
+um and a Metal4 wire at x 1791.935 to 1792.135 um, in the block's coordinates,
+within spacing of the top's Metal3 and Metal4 end at the moved pin. The ECO
+rerouted them (release 1.1's GDS holds no Metal3 there and its Metal4 wire
+ends at x 1791.82 um), so the top's wire now ends on empty block area. That
+is an open at the block's real pin, which no DRC rule sees.
+
+The band's judge now also checks connection at the block's pins: each top net
+that ends at a block pin must touch the block's drawn pin of that name
+(datatype 2, named by its label on datatype 25) and no drawn pin of another
+name. On release 1.1's views the trial top passes (301 nets reach their drawn
+pins), and the case fails on ``cfg_ack`` alone::
+
+    BAND FAIL: net cfg_ack does not reach the drawn pin cfg_ack of the block
+    BAND FAIL: 1 faults at the block edge
+
+The case now asks for that line and allows DRC markers only at ``cfg_ack``'s
+wiring. With release 1.0.1's GDS the same judge gives both the markers and the
+open. A routed DEF with ``cfg_ack``'s block connection renamed to
+``cfg_addr[0]`` fails on both faults of the new part (``touches the drawn pin
+cfg_ack`` and ``does not reach the drawn pin cfg_addr[0]``); that input was
+made by hand and is not a make target.
+
+
+Run 34: release 1.1 at commit 7a3ad74
+-------------------------------------
+
+Commit 7a3ad74 holds the band judge above, the bench for the two overrun
+register rows (``make overrun-register-rows``, now among the own checks and
+in CI), the CI disk check and the extra-rules configuration pointed at
+release 1.1's layout. The layout and views are unchanged. From a clean clone
+beside the locked limits, with build/ a link to an empty folder under
+/var/cache, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release 1.0.1
+(DEF MD5 3f90ca090c784c55ccf9a1e523a5136b), the patch and the ECO stage
+(final DEF MD5 e2960fff6722b328311c136d3c6ccf3c) and ran the whole sign-off.
+The verdict came 78 minutes after the clone::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 469 s
+            note: placement: frozen.except allows 747 changes
+            note: clock_tree: frozen.except allows 112 changes
+    PASS  slack        84 of 84 items passed, 1787 s
+    PASS  drc          3 of 3 items passed, 2179 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS hawkfish_dsc: 32 passed; not applicable: levels, faults
+
+The figures equal runs 32 and 33 (setup +0.027 ns, hold +0.048 ns, 167.95
+mW). The own checks then passed 26 of 26, the whole command taking 98
+minutes, among them the overrun checks, the new register rows (sweep and
+planted inversion) and the bench runs on the final netlist. ``make handoff``
+in the same clone took 20 minutes and ended with exit 0: every view was
+rebuilt byte for byte equal to views/, the SDC check (12 sessions), the
+parasitics check, both abstract checks (510 and 580 port checks) and the trial
+top's route and band checks passed, and each of the six planted cases failed
+as it must, the band's on ``cfg_ack`` alone. In the same clone ``make
+index-checks`` passed 16 of 16 runs with its case failing, and ``make
+current-density`` passed both workloads (worst 94.0% functional, 84.1%
+shift, each at 1.25 times its currents) with its planted cases failing.
+
 CI
 --
 
