@@ -71,7 +71,7 @@ functional-patch-case: $(ECO_PATCH_LOGIC) $(RELEASE_BASE_DIR)/layout.md5 $(NETLI
 	@if python3 scripts/eco/override_patch.py $(FUNCTIONAL_PATCH_ARGS) --bind $(BUILD)/eco/case/patch.bind \
 	    --tcl $(BUILD)/eco/case/patch.tcl --verilog $(BUILD)/eco/case/patched.v --report $(BUILD)/eco/case/patch.rpt \
 	    > $(BUILD)/eco/case/run.log 2>&1; then echo "the damaged binding was taken"; exit 1; fi
-	@grep -h "simulation:\|differs:" $(BUILD)/eco/case/run.log | head -4
+	@grep -h -m 4 "simulation:\|differs:" $(BUILD)/eco/case/run.log
 	@echo "the damaged binding was refused"
 
 $(STAMPS)/functional: $(FUNCTIONAL_PATCH) FORCE
