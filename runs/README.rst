@@ -20,7 +20,8 @@ figures are the flow's own after its ECO rounds. Runs 29 to 31 are sign-off's
 slack, electrical and [frozen] checks on the layouts of release 1.1's
 functional ECO by override, run 32 the whole sign-off run on the last of them
 with ``--record``, and runs 33 and 34 the release runs of release 1.1 from
-clean clones of commits b34bc0c and 7a3ad74. Their WNS is the worst over
+clean clones of commits b34bc0c and 7a3ad74, and run 35 sign-off's DRC alone
+with the kit's extra rules on release 1.1's layout. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -62,6 +63,7 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 32   2026-12-25  3       sign-off (PASS)        +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
 33   2026-12-25  3       release 1.1 (PASS)     +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
 34   2026-12-25  3       release 1.1 (PASS)     +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
+35   2026-12-25  3       sign-off, extra DRC    n/a       n/a       n/a        n/a       0      6.363      release_1_1_eco.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run

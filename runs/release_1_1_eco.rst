@@ -471,6 +471,22 @@ index-checks`` passed 16 of 16 runs with its case failing, and ``make
 current-density`` passed both workloads (worst 94.0% functional, 84.1%
 shift, each at 1.25 times its currents) with its planted cases failing.
 
+Run 35: the kit's extra DRC rules on release 1.1
+------------------------------------------------
+
+``signoff run signoff/hawkfish_dsc_extra_drc.toml --only drc -j 4`` on
+release 1.1's layout in the working build (the same GDS as run 34's) took 80
+minutes and 8.3 GB::
+
+    PASS  drc          3 of 3 items passed, 4820 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Its nine marker databases (front end, back end, wells and six of extra rules)
+hold 862 rules and no marker, as run 25 found on release 1.0.1. A first start
+of this run was stopped after 56 minutes to leave memory to release run 34's
+sign-off, and the run was started again once that had ended.
+
 CI
 --
 
