@@ -245,7 +245,8 @@ What the abstract leaves out
   outside each of the 301 signal pins in a die 96 um wider and 91 um taller
   than the block, routes the top from Metal2 to TopMetal2 with the flow's
   tracks and layer settings, and finds every pin reached, no router or DRC
-  marker at the block edge and no top wire over the block.
+  marker at the block edge and no top wire over the block. Each top net also
+  touches the block's drawn pin of its name in the GDS and no other.
 - The scan chain order, which is in ``build/flow/.../functional/scan_chains.txt``
   and in the chain table of the integration tables, not in the views.
 - Path delay exceptions at the ports, which a Liberty view cannot hold. The

@@ -497,3 +497,14 @@ it failed one step, the floorplan check, which then read the database's wires
 in a way this OpenROAD does not offer; the check now reads the routed DEF, and
 a planted TopMetal2 wire makes its case fail.
 
+
+A later CI run on commit 27ed7b7 stopped after 27 minutes with "No space left
+on device" while copying release 1.0.1's GDS: the machine's disk was full of
+old build folders of this project. They were removed, and ``.ci/run`` now
+refuses to start with less than 30 GB free where build/ lies (a run with the
+floor raised above the free space failed at once, as it must). The build
+takes 15 GB. A clean clone of commit 7a3ad74 then passed 11 of 12 steps in 69
+minutes: ``functional-patch-case`` refused the damaged binding as it must, but
+its recipe ended with exit 141, since ``grep | head -4`` under pipefail let
+grep take a broken pipe once head had its lines. Commit 4ec49c6 prints the
+excerpt with ``grep -m 4``.
