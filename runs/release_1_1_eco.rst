@@ -508,3 +508,6 @@ minutes: ``functional-patch-case`` refused the damaged binding as it must, but
 its recipe ended with exit 141, since ``grep | head -4`` under pipefail let
 grep take a broken pipe once head had its lines. Commit 4ec49c6 prints the
 excerpt with ``grep -m 4``.
+A clean clone of commit 397ca2a, with an empty HOME, then passed all 12 steps
+of ``.ci/run`` in 68 minutes (55 GB free at its start, 15 GB in build/ at its
+end).
