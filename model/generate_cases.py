@@ -606,6 +606,168 @@ def case_history():
     return case
 
 
+# full rate: one lone picture each, with nothing on the link after it
+
+def full_rate_picture(name, height, slice_height, bits_per_pixel, bits_per_component):
+    case = Case(name, FLAG_LINK_NEVER_HELD)
+    parameters = default_parameters(960, height, slice_height, bits_per_pixel, bits_per_component)
+    case.add_picture(parameters, noise(case.random, SLICE_COUNT * 960, height, bits_per_component))
+    return case
+
+
+def case_full_rate_one_line():
+    return full_rate_picture("full_rate_one_line", 1, 1, 7, 10)
+
+
+def case_full_rate_lines():
+    return full_rate_picture("full_rate_lines", 4, 2, 6, 10)
+
+
+def case_full_rate_slices(slice_height, bits_per_pixel):
+    return full_rate_picture(f"full_rate_slice_{slice_height}", 8, slice_height, bits_per_pixel, 8)
+
+
+# failed chunks on both sides of a slice border
+
+def case_border_failures(width, slice_height, bits_per_pixel, bits_per_component):
+    # Column 1 fails on word 0 of the last chunk of slice 0 and on word 2 of the first chunk of
+    # slice 1. No mark of slice 0 reaches its failed chunk, so slice 0 keeps its pixels, slice 1 is
+    # concealed from its first pixel and both failures are counted. A clean picture follows.
+    case = Case(f"border_failures/slice_{slice_height}", FLAG_LINK_ERRORS)
+    rng = case.random
+    column = 1
+    height = 2 * slice_height
+    parameters = default_parameters(width, height, slice_height, bits_per_pixel, bits_per_component)
+    c = parameters.chunk_words
+    encoded, words = case.add_picture(parameters, noise(rng, SLICE_COUNT * width, height, bits_per_component))
+    start = len(case.words) - len(words)
+    last_chunk = slice_height - 1
+    if max(record.mark for record in encoded.slices[column][0].groups) >= last_chunk * c:
+        raise AssertionError(f"{case.name}: a mark of slice 0 reaches its last chunk")
+    corrupt(case.words, start + chunk_word_index(parameters, last_chunk, column, 0), rng)
+    corrupt(case.words, start + chunk_word_index(parameters, slice_height, column, 2), rng)
+
+    outcome = decode_stream(case.words, case.parameter_sets).pictures[0][column]
+    concealed = [flag for line in outcome.concealed for flag in line]
+    if any(concealed[:width * slice_height]) or not all(concealed[width * slice_height:]) or outcome.errors != 2:
+        raise AssertionError(f"{case.name}: column {column} does not keep slice 0 and conceal slice 1")
+
+    case.add_picture(parameters, noise(rng, SLICE_COUNT * width, height, bits_per_component))
+    return case
+
+
+# a picture's last lines with the next picture right behind
+
+def case_last_lines():
+    # pairs of pictures with one set each: 570 x 8 at slice height 4, then a one-line and a
+    # two-line picture
+    case = Case("last_lines")
+    rng = case.random
+    for width, height, slice_height, bits_per_pixel, bits_per_component in (
+            (570, 8, 4, 8, 8), (192, 1, 1, 8, 8), (96, 2, 2, 7, 10)):
+        parameters = default_parameters(width, height, slice_height, bits_per_pixel, bits_per_component)
+        for _ in range(2):
+            picture = textured(rng, SLICE_COUNT * width, height, bits_per_component, 12)
+            case.add_picture(parameters, picture)
+    return case
+
+
+# parameter sets taken by a waiting link_first, and status bits at the next picture's start
+
+def add_lone_first_word(case, parameters):
+    # a picture cut after its link_first word by the next picture's link_first, so it is concealed whole
+    picture = textured(case.random, SLICE_COUNT * parameters.slice_width, parameters.picture_height,
+                       parameters.bits_per_component, 12)
+    case.pictures.append(None)
+    case.parameter_sets.append(parameters)
+    case.words.extend(encode_picture(picture, parameters).link_words()[:1])
+
+
+def case_parameter_copy():
+    # The picture start bench sends pictures 0 and 1, 2 to 4, 5 to 7, and 8 and 9 in runs of their
+    # own. Pictures 5 and 8 are a lone link_first word, so that the next link_first can wait behind it.
+    case = Case("parameter_copy")
+    rng = case.random
+    lone = (5, 8)
+    sets = [
+        default_parameters(192, 3, 1, 8, 10),
+        default_parameters(48, 5, 5, 7, 8),
+        default_parameters(480, 2, 2, 6, 8),
+        default_parameters(96, 8, 4, 7, 10),
+        default_parameters(192, 2, 2, 6, 8),
+        default_parameters(144, 2, 2, 8, 8),
+        default_parameters(144, 2, 2, 8, 8),
+        default_parameters(240, 3, 3, 6, 10),
+        default_parameters(240, 3, 3, 6, 10),
+        default_parameters(96, 4, 2, 8, 8),
+    ]
+    for number, parameters in enumerate(sets):
+        if number in lone:
+            add_lone_first_word(case, parameters)
+        else:
+            case.add_picture(parameters, textured(rng, SLICE_COUNT * parameters.slice_width,
+                                                  parameters.picture_height, parameters.bits_per_component, 12))
+
+    result = decode_stream(case.words, case.parameter_sets)
+    for number, received in enumerate(result.received):
+        concealed = all(flag for column in result.pictures[number] for line in column.concealed for flag in line)
+        if received.framing_lost != (number in lone) or (number in lone and not concealed):
+            raise AssertionError(f"{case.name}: picture {number} is not framed as the bench needs")
+    return case
+
+
+def case_status_clear():
+    # Runs of the picture start bench: pictures 0 to 24, each after the first following one to three
+    # stray words; 25 to 34, length errors that lose no pixel and a clean picture; 35 to 50, eight
+    # pairs of a picture whose last column overruns and a clean picture.
+    case = Case("status_clear")
+    rng = case.random
+
+    short = default_parameters(48, 4, 4, 6, 8)
+    case.add_picture(short, textured(rng, SLICE_COUNT * 48, 4, 8, 12))
+    for count in (1, 2, 3):
+        for _ in range(8):
+            case.words.extend(LinkWord(rng.getrandbits(64), last=bool(rng.getrandbits(1))) for _ in range(count))
+            case.add_picture(short, textured(rng, SLICE_COUNT * 48, 4, 8, 12))
+
+    # Eight lines of spare bits leave the last chunk of every column without a mark, so a length error
+    # there loses no pixel. Pictures 25 to 32 lack link_last on their last word, and the next
+    # link_first cuts picture 33 a word short. Each is held before the word that breaks it until
+    # every stripe has written the picture.
+    spare = default_parameters(48, 8, 8, 6, 8)
+    last_chunk = (spare.picture_height - 1) * spare.chunk_words
+    for number in range(9):
+        encoded, _ = case.add_picture(spare, textured(rng, SLICE_COUNT * 48, 8, 8, 12))
+        if any(column[-1].groups[-1].mark >= last_chunk for column in encoded.slices):
+            raise AssertionError(f"{case.name}: a mark lies in the last chunk of a column")
+        if number < 8:
+            index = len(case.words) - 1
+            case.words[index] = case.words[index]._replace(last=False)
+        else:
+            del case.words[-1]
+            index = len(case.words)
+        for s in range(SLICE_COUNT):
+            case.add_hold(HOLD_FOR_COUNTER, s, index, case.pixels_before(len(case.pictures)))
+    case.add_picture(spare, textured(rng, SLICE_COUNT * 48, 8, 8, 12))
+
+    # column 2 overruns past the picture's last word
+    tall = default_parameters(96, 4, 4, 8, 8, qp_init=0, qp_max=0)
+    column = SLICE_COUNT - 1
+    for _ in range(8):
+        _, words = case.add_picture(tall, quiet_picture(96, 4, 8))
+        overrun_by_flip(case, len(case.words) - len(words), tall, column, 0,
+                        lambda site: site.mark >= tall.slice_words)
+        check_overruns(case, len(case.pictures) - 1, [(column, 0)])
+        case.add_picture(tall, quiet_picture(96, 4, 8))
+
+    result = decode_stream(case.words, case.parameter_sets)
+    for number in range(25, 34):
+        concealed = any(column.concealed_lines for column in result.pictures[number])
+        if not result.received[number].framing_lost or concealed:
+            raise AssertionError(f"{case.name}: picture {number} does not lose framing without a concealed pixel")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "flat_busy": case_flat_busy,
@@ -614,6 +776,18 @@ CASES = {
     "formats": case_formats,
     "history": case_history,
     "overruns": case_overruns,
+    "parameter_copy": case_parameter_copy,
+    "status_clear": case_status_clear,
+    "border_failures/slice_4": lambda: case_border_failures(54, 4, 6, 10),
+    "border_failures/slice_5": lambda: case_border_failures(54, 5, 6, 10),
+    "border_failures/slice_6": lambda: case_border_failures(66, 6, 6, 10),
+    "last_lines": case_last_lines,
+    "full_rate_one_line": case_full_rate_one_line,
+    "full_rate_lines": case_full_rate_lines,
+    "full_rate_slice_1": lambda: case_full_rate_slices(1, 8),
+    "full_rate_slice_2": lambda: case_full_rate_slices(2, 6),
+    "full_rate_slice_4": lambda: case_full_rate_slices(4, 7),
+    "full_rate_slice_8": lambda: case_full_rate_slices(8, 8),
 }
 
 

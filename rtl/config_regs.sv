@@ -12,7 +12,9 @@ module config_regs #(
   output logic [31:0]            cfg_rdata,
   output logic                   cfg_irq,
 
+  input  logic                   first_taken,
   input  logic                   picture_take,
+  input  logic                   picture_start,
   input  logic                   picture_done,
   input  logic                   busy,
   input  logic                   stray_event,
@@ -194,8 +196,9 @@ module config_regs #(
   end
 
   // control, apply and picture copy
-  // the armed set changes one cycle after APPLY is taken, so that a link_first word taken at the
-  // port in the same cycle as the APPLY still copies the set armed before it
+  // a link_first word copies the armed set in the cycle after the port takes it, and the armed set
+  // changes one cycle after APPLY is taken, so a word taken in the same cycle as the APPLY still
+  // copies the set armed before it
   logic apply;
   logic apply_delayed;
   logic clear;
@@ -204,6 +207,22 @@ module config_regs #(
   assign apply = write && select_ctrl && request_data[1];
   assign clear = write && select_ctrl && request_data[2];
 
+  // sets of waiting link_first words
+  // the input queue holds two words, so at most two link_first words wait for the router.
+  // a set stays in its slot until its picture starts, which keeps picture_take off the slots' enables
+  parameter_set_t waiting [2];
+  logic [1:0]     waiting_valid;
+  logic           waiting_head;
+  logic           waiting_slot;
+  logic           head_valid;
+  logic           waiting_push;
+  logic           waiting_pop;
+
+  assign head_valid = waiting_valid[waiting_head];
+  assign waiting_slot = waiting_head ^ head_valid;
+  assign waiting_pop = picture_take && head_valid;
+  assign waiting_push = first_taken && (head_valid || !picture_take);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
@@ -211,6 +230,8 @@ module config_regs #(
       armed <= RESET_SET;
       current <= RESET_SET;
       armed_flag <= 1'b0;
+      waiting_valid <= 2'b00;
+      waiting_head <= 1'b0;
     end else begin
       if (write && select_ctrl) begin
         enable <= request_data[0];
@@ -220,13 +241,26 @@ module config_regs #(
         armed <= staged;
       end
       if (picture_take) begin
-        current <= armed;
+        current <= head_valid ? waiting[waiting_head] : armed;
+      end
+      if (waiting_pop) begin
+        waiting_valid[waiting_head] <= 1'b0;
+        waiting_head <= !waiting_head;
+      end
+      if (waiting_push) begin
+        waiting_valid[waiting_slot] <= 1'b1;
       end
       if (apply_delayed) begin
         armed_flag <= 1'b1;
-      end else if (picture_take) begin
+      end else if (first_taken) begin
         armed_flag <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_taken) begin
+      waiting[waiting_slot] <= armed;
     end
   end
 
@@ -250,6 +284,7 @@ module config_regs #(
   logic                   overrun_irq;
   logic                   overrun_irq_enable;
   logic [SLICE_COUNT-1:0] overrun_staged;
+  logic                   overrun_start;
   logic [15:0]            overrun_count [SLICE_COUNT];
 
   assign overrun_event = |overrun_staged;
@@ -273,14 +308,16 @@ module config_regs #(
       irq_enable <= 4'd0;
       cfg_irq <= 1'b0;
     end else begin
+      // stray and framing events are registered a cycle after the router's decision, as
+      // picture_start is, so the start clears every event from before it
       if (stray_event) begin
         stray_flag <= 1'b1;
-      end else if (picture_take) begin
+      end else if (picture_start) begin
         stray_flag <= 1'b0;
       end
       if (framing_event) begin
         framing_flag <= 1'b1;
-      end else if (picture_take) begin
+      end else if (picture_start) begin
         framing_flag <= 1'b0;
       end
       irq_status <= (irq_status & ~irq_clear) | irq_event;
@@ -294,6 +331,7 @@ module config_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_staged <= '0;
+      overrun_start <= 1'b0;
       overrun_flag <= 1'b0;
       overrun_irq <= 1'b0;
       overrun_irq_enable <= 1'b0;
@@ -302,10 +340,13 @@ module config_regs #(
       end
     end else begin
       overrun_staged <= count_overrun;
-      if (overrun_event) begin
-        overrun_flag <= 1'b1;
-      end else if (picture_take) begin
+      // an overrun arrives two cycles after its slice, which drops one in its picture_start cycle,
+      // so the start is delayed a cycle and wins, since an overrun in that cycle is the previous picture's
+      overrun_start <= picture_start;
+      if (overrun_start) begin
         overrun_flag <= 1'b0;
+      end else if (overrun_event) begin
+        overrun_flag <= 1'b1;
       end
       overrun_irq <= (overrun_irq & ~(write & select_irq_status & request_data[4])) | overrun_event;
       if (write && select_irq_enable) begin

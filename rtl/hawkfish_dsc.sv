@@ -113,6 +113,7 @@ module hawkfish_dsc #(
   logic        input_last;
   logic        input_error;
   logic        input_take;
+  logic        first_taken;
 
   link_input u_link (
     .clk           (group_clock[0]),
@@ -128,7 +129,8 @@ module hawkfish_dsc #(
     .input_first   (input_first),
     .input_last    (input_last),
     .input_error   (input_error),
-    .input_take    (input_take)
+    .input_take    (input_take),
+    .first_taken   (first_taken)
   );
 
   logic                   enable;
@@ -212,7 +214,9 @@ module hawkfish_dsc #(
     .cfg_ack            (cfg_ack),
     .cfg_rdata          (cfg_rdata),
     .cfg_irq            (cfg_irq),
+    .first_taken        (first_taken),
     .picture_take       (picture_take),
+    .picture_start      (picture_start),
     .picture_done       (picture_done),
     .busy               (busy),
     .stray_event        (stray_event),

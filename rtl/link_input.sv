@@ -14,7 +14,8 @@ module link_input (
   output logic        input_first,
   output logic        input_last,
   output logic        input_error,
-  input  logic        input_take
+  input  logic        input_take,
+  output logic        first_taken
 );
 
   // port registers
@@ -38,6 +39,8 @@ module link_input (
     port_last <= link_last;
     port_error <= link_error;
   end
+
+  assign first_taken = port_valid && port_first;
 
   // two-entry skid queue
   // the space check behind link_ready is registered, so a word taken at the port can still
