@@ -6,17 +6,9 @@ set reset_ports [get_ports {core_rst_n pixel_rst_n trst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Each output FIFO side clears its own reset synchronizer from the resets of both domains, so that either
-# reset empties it; the release is synchronized, so the other domain's reset only needs a bound.
-set write_side_clears [get_pins *.u_fifo_write.u_reset.u_sync.u_stage_?/RESET_B]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pixel_clk] -to $write_side_clears
-set_false_path -hold -from [get_clocks pixel_clk] -to $write_side_clears
-set read_side_clears [get_pins *.u_fifo_read.u_reset.u_sync.u_stage_?/RESET_B]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $read_side_clears
-set_false_path -hold -from [get_clocks core_clk] -to $read_side_clears
-
 # The output FIFO words are written in the core domain and read in the pixel domain only after the write
-# pointer has passed the synchronizers, so a word is stable for two pixel cycles when it is read.
+# pointer has passed the synchronizer and the register behind it, so a word is stable for three pixel cycles
+# when it is read.
 set fifo_words {}
 foreach cell [all_registers -cells -clock core_clk] {
     if {[string match *.u_output.u_fifo_write.* [get_full_name $cell]]} { lappend fifo_words $cell }

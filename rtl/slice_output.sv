@@ -25,8 +25,8 @@ module slice_output (
 );
 
   // output line reads, issued only when the fifo is sure to take both pixels
-  logic [3:0]  free_count;
-  logic [3:0]  pending;
+  logic [4:0]  free_count;
+  logic [4:0]  pending;
   logic [8:0]  read_word;
   logic        read_gap;
   logic        selecting_high;
@@ -56,7 +56,7 @@ module slice_output (
   end
 
   assign words_left = read_word != output_width[9:1];
-  assign output_read = output_valid & words_left & ~read_gap & (free_count >= pending + 4'd2);
+  assign output_read = output_valid & words_left & ~read_gap & (free_count >= pending + 5'd2);
   assign output_address = read_word;
   assign select_valid = output_data_valid | selecting_high;
   assign output_release = select_valid & (select_x == last_x);
@@ -65,12 +65,12 @@ module slice_output (
     if (!rst_n) begin
       read_word <= 9'd0;
       read_gap <= 1'b0;
-      pending <= 4'd0;
+      pending <= 5'd0;
       selecting_high <= 1'b0;
       select_x <= 11'd0;
     end else begin
       read_gap <= output_read;
-      pending <= pending + (output_read ? 4'd2 : 4'd0) - {3'd0, fifo_write};
+      pending <= pending + (output_read ? 5'd2 : 5'd0) - {4'd0, fifo_write};
       selecting_high <= output_data_valid;
       if (output_release) begin
         read_word <= 9'd0;
@@ -145,9 +145,12 @@ module slice_output (
   end
 
   // clock crossing fifo
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [2:0]  read_address;
+  logic [4:0]  write_pointer;
+  logic        write_hold;
+  logic [4:0]  read_pointer;
+  logic        read_request;
+  logic        read_hold;
+  logic [3:0]  read_address;
   logic [32:0] read_data;
 
   output_fifo_write u_fifo_write (
@@ -159,7 +162,10 @@ module slice_output (
     .write_data    (converted),
     .free_count    (free_count),
     .write_pointer (write_pointer),
+    .write_hold    (write_hold),
     .read_pointer  (read_pointer),
+    .read_request  (read_request),
+    .read_hold     (read_hold),
     .read_address  (read_address),
     .read_data     (read_data)
   );
@@ -170,7 +176,10 @@ module slice_output (
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .write_pointer (write_pointer),
+    .write_hold    (write_hold),
     .read_pointer  (read_pointer),
+    .read_request  (read_request),
+    .read_hold     (read_hold),
     .read_address  (read_address),
     .read_data     (read_data),
     .pix_valid     (pix_valid),

@@ -1,18 +1,14 @@
-include = ["signoff/hawkfish_dsc.limits.toml", "signoff/hawkfish_dsc.frozen.toml"]
+include = ["signoff/hawkfish_dsc.limits.toml"]
 design = "design.json"
 patience = 2
 # the four scan clocks come from one test controller with fixed edges 10 ns apart
 related_clocks = [["scan_clk_0", "scan_clk_1"], ["scan_clk_0", "scan_clk_2"], ["scan_clk_0", "scan_clk_3"], ["scan_clk_1", "scan_clk_2"], ["scan_clk_1", "scan_clk_3"], ["scan_clk_2", "scan_clk_3"]]
 
-# Release 1.1: release 1.0.1's routed layout with the functional ECO (mk/eco_functional.mk)
+# the base flow's layout after its two ECO rounds (make eco)
 [files]
 synth = "build/synth/hawkfish_dsc.v"
-def = "build/flow/results/ihp-sg13g2/hawkfish_dsc/functional/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/hawkfish_dsc/functional/6_final.gds"
-
-[frozen]
-start = "build/release_1_0_1/build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+def = "build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -69,13 +65,13 @@ reason = "the register port takes byte addresses of 32-bit registers, so the two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_slice[*].u_slice.u_output.u_fifo_read.read_pointer", "gen_slice[*].u_slice.u_output.u_fifo_write.write_pointer", "u_test.control", "u_test.core_status"]
-reason = "Gray pointers of the output FIFOs, the TAP's BIST control into the core domain and the BIST status back to tck"
+from = ["gen_slice[*].u_slice.u_output.u_fifo_read.read_pointer", "gen_slice[*].u_slice.u_output.u_fifo_write.write_pointer"]
+reason = "Gray pointers of the output FIFOs, registered once more after the synchronizer, so that the hold flag raised with a pointer's reset is seen no later than the pointer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.u_sync.u_stage_2", "u_pixel_reset.u_sync.u_stage_2"]
-reason = "each output FIFO side holds itself in reset while the other domain is in reset, through a reset synchronizer of its own"
+scheme = "synchroniser"
+from = ["gen_slice[*].u_slice.u_output.u_fifo_read.read_request", "gen_slice[*].u_slice.u_output.u_fifo_read.read_hold", "gen_slice[*].u_slice.u_output.u_fifo_write.write_hold", "u_test.control", "u_test.core_status"]
+reason = "hold flags with which each output FIFO side learns of the other domain's reset, the TAP's BIST control into the core domain and the BIST status back to tck"
 
 [[crossing]]
 scheme = "qualified"
