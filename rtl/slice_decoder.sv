@@ -58,6 +58,9 @@ module slice_decoder (
   logic [17:0] slice_words;
   logic        slice_done;
   logic        decode_stop;
+  logic        preload_valid;
+  logic [31:0] preload_data;
+  logic        preload_ready;
 
   // input to lines
   logic [17:0] verified_words;
@@ -99,6 +102,9 @@ module slice_decoder (
     .slice_start_word  (slice_start_word),
     .slice_words       (slice_words),
     .slice_done        (slice_done),
+    .preload_valid     (preload_valid),
+    .preload_data      (preload_data),
+    .preload_ready     (preload_ready),
     .verified_words    (verified_words),
     .failure_valid     (failure_valid),
     .failure_word      (failure_word),
@@ -116,12 +122,13 @@ module slice_decoder (
   );
 
   // demux to entropy
-  logic [2:0]  mux_word_count;
-  logic [47:0] mux_word_0;
-  logic [47:0] mux_word_1;
-  logic [47:0] mux_word_2;
-  logic [1:0]  mux_word_take;
-  logic [17:0] slice_base_word;
+  logic [2:0]   mux_word_count;
+  logic [47:0]  mux_word_0;
+  logic [47:0]  mux_word_1;
+  logic [47:0]  mux_word_2;
+  logic [1:0]   mux_word_take;
+  logic [17:0]  slice_base_word;
+  logic [287:0] fill_words;
 
   // the core stops only once the shell has reached the verified limit after lost framing
   slice_demux u_demux (
@@ -136,12 +143,16 @@ module slice_decoder (
     .entry_data       (entry_data),
     .entry_ready      (entry_ready),
     .slice_start_word (slice_start_word),
+    .preload_valid    (preload_valid),
+    .preload_data     (preload_data),
+    .preload_ready    (preload_ready),
     .mux_word_count   (mux_word_count),
     .mux_word_0       (mux_word_0),
     .mux_word_1       (mux_word_1),
     .mux_word_2       (mux_word_2),
     .mux_word_take    (mux_word_take),
-    .slice_base_word  (slice_base_word)
+    .slice_base_word  (slice_base_word),
+    .fill_words       (fill_words)
   );
 
   // entropy, rate control and reconstruction
@@ -183,6 +194,9 @@ module slice_decoder (
     .mux_word_take     (mux_word_take),
     .slice_base_word   (slice_base_word),
     .slice_words       (slice_words),
+    .fill_ready        (preload_ready),
+    .fill_words        (fill_words),
+    .qp_init           (qp_init),
     .rate_restart      (rate_restart),
     .group_parsed      (group_parsed),
     .group_bits        (group_bits),

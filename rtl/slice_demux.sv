@@ -12,13 +12,17 @@ module slice_demux (
   input  logic [31:0] entry_data,
   output logic        entry_ready,
   input  logic [17:0] slice_start_word,
+  input  logic        preload_valid,
+  input  logic [31:0] preload_data,
+  input  logic        preload_ready,
 
   output logic [2:0]  mux_word_count,
   output logic [47:0] mux_word_0,
   output logic [47:0] mux_word_1,
   output logic [47:0] mux_word_2,
   input  logic [1:0]  mux_word_take,
-  output logic [17:0] slice_base_word
+  output logic [17:0] slice_base_word,
+  output logic [287:0] fill_words
 );
 
   localparam int DEPTH = 4;
@@ -39,6 +43,27 @@ module slice_demux (
 
   assign flush = picture_start | framing_lost | slice_done;
   assign room = (count < 3'(DEPTH));
+
+  // the next slice's first twelve entries: six mux words for the funnels and two for the ring
+  localparam int PRELOAD = 12;
+
+  logic [PRELOAD-1:0][31:0] preload;
+  logic                     preloaded;
+  logic                     preload_wraps;
+  logic [8:0]               preload_chunk_entry;
+
+  always_ff @(posedge clk) begin
+    if (preload_valid) begin
+      preload <= {preload[PRELOAD-2:0], preload_data};
+    end
+  end
+
+  assign preloaded = slice_done && preload_ready && !picture_start && !framing_lost;
+  assign fill_words = preload[PRELOAD-1:PRELOAD-9];
+
+  // with chunks of five or six words the preload ends in the slice's second chunk
+  assign preload_wraps = (chunk_words <= 8'd6);
+  assign preload_chunk_entry = preload_wraps ? 9'(PRELOAD) - {chunk_words, 1'b0} : 9'(PRELOAD);
 
   // entry side
   logic        take_entry;
@@ -77,21 +102,25 @@ module slice_demux (
       active <= 1'b1;
       exhausted <= 1'b0;
       base_taken <= 1'b0;
-      chunk_entry <= 9'd0;
-      slice_chunk <= 11'd0;
-    end else if (take_entry) begin
-      if (!base_taken) begin
+      chunk_entry <= preloaded ? preload_chunk_entry : 9'd0;
+      slice_chunk <= (preloaded && preload_wraps) ? 11'd1 : 11'd0;
+    end else begin
+      // the base is taken in the first cycle of the slice, because a preloaded slice parses its
+      // first group before its first entry arrives
+      if (active && !base_taken) begin
         base_taken <= 1'b1;
         slice_base_word <= slice_start_word;
       end
-      if (last_chunk_entry) begin
-        chunk_entry <= 9'd0;
-        slice_chunk <= slice_chunk + 11'd1;
-        if (last_slice_chunk) begin
-          exhausted <= 1'b1;
+      if (take_entry) begin
+        if (last_chunk_entry) begin
+          chunk_entry <= 9'd0;
+          slice_chunk <= slice_chunk + 11'd1;
+          if (last_slice_chunk) begin
+            exhausted <= 1'b1;
+          end
+        end else begin
+          chunk_entry <= chunk_entry + 9'd1;
         end
-      end else begin
-        chunk_entry <= chunk_entry + 9'd1;
       end
     end
   end
@@ -126,9 +155,9 @@ module slice_demux (
       read_slot <= 2'd0;
       write_slot <= 2'd0;
     end else if (flush) begin
-      count <= 3'd0;
+      count <= preloaded ? 3'd2 : 3'd0;
       read_slot <= 2'd0;
-      write_slot <= 2'd0;
+      write_slot <= preloaded ? 2'd2 : 2'd0;
     end else begin
       count <= count - 3'(mux_word_take) + 3'(word_ready);
       read_slot <= read_slot + mux_word_take;
@@ -139,7 +168,10 @@ module slice_demux (
   end
 
   always_ff @(posedge clk) begin
-    if (word_ready) begin
+    if (preloaded) begin
+      slot[0] <= {preload[2], preload[1][31:16]};
+      slot[1] <= {preload[1][15:0], preload[0]};
+    end else if (word_ready) begin
       slot[write_slot] <= word;
     end
   end

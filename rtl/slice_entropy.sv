@@ -17,6 +17,9 @@ module slice_entropy (
   output logic [1:0]            mux_word_take,
   input  logic [17:0]           slice_base_word,
   input  logic [17:0]           slice_words,
+  input  logic                  fill_ready,
+  input  logic [287:0]          fill_words,
+  input  logic [3:0]            qp_init,
 
   output logic                  rate_restart,
   output logic                  group_parsed,
@@ -133,6 +136,13 @@ module slice_entropy (
   assign slice_begin = !framing_lost && (picture_start || (slice_done && (state != IDLE) && !last_slice));
   assign slice_stop = framing_lost || (!picture_start && slice_done && (state != IDLE) && last_slice);
   assign rate_restart = slice_begin;
+
+  // a slice whose first six mux words were read ahead loads its funnels at once and parses in the
+  // next cycle, and the load is decided from registers only to keep it off the select path (a load
+  // without a slice start is never parsed)
+  logic preloaded;
+
+  assign preloaded = slice_done && fill_ready && !picture_start;
 
   logic parse_phase;
   logic fullness_phase;
@@ -260,7 +270,7 @@ module slice_entropy (
     end else if (slice_stop) begin
       state <= IDLE;
     end else if (slice_begin) begin
-      state <= FILL;
+      state <= preloaded ? RUN : FILL;
       phase <= 2'd0;
       fill_count <= 3'd0;
     end else begin
@@ -352,12 +362,16 @@ module slice_entropy (
     if (!rst_n) begin
       funnel_length <= '0;
       window <= '0;
-    end else if (slice_begin) begin
-      funnel_length <= '0;
     end else begin
       for (int k = 0; k < 3; k++) begin
-        if (update[k]) begin
+        if (slice_begin) begin
+          funnel_length[k] <= preloaded ? 7'd96 : 7'd0;
+        end else if (update[k]) begin
           funnel_length[k] <= insert[k] ? base_length[k] + 7'd48 : base_length[k];
+        end
+        if (preloaded) begin
+          window[k] <= fill_words[287 - 96 * k -: WINDOW_BITS];
+        end else if (update[k]) begin
           window[k] <= next_window[k];
         end
       end
@@ -366,7 +380,9 @@ module slice_entropy (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      if (update[k] && insert[k]) begin
+      if (preloaded) begin
+        funnel[k] <= FUNNEL_BITS'(fill_words[287 - 96 * k -: 96]);
+      end else if (update[k] && insert[k]) begin
         funnel[k] <= {funnel[k][FUNNEL_BITS-49:0], insert_word[k]};
       end
     end
@@ -403,9 +419,9 @@ module slice_entropy (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       size_state <= '0;
-    end else if (state == FILL) begin
+    end else if (preloaded || state == FILL) begin
       for (int k = 0; k < 3; k++) begin
-        size_state[k] <= size_for(qp, k != 0, wide_components, 4'd0, 4'd0);
+        size_state[k] <= size_for(qp_init, k != 0, wide_components, 4'd0, 4'd0);
       end
     end else if (commit) begin
       size_state <= chosen;

@@ -19,6 +19,9 @@ module slice_input (
   output logic [17:0] slice_start_word,
   output logic [17:0] slice_words,
   input  logic        slice_done,
+  output logic        preload_valid,
+  output logic [31:0] preload_data,
+  output logic        preload_ready,
 
   output logic [17:0] verified_words,
   output logic        failure_valid,
@@ -59,8 +62,9 @@ module slice_input (
   logic        read_issue;
   logic        space;
   logic        queue_full;
+  logic        queue_blocked;
 
-  assign write_go = held_valid & (lost | (~read_issue & space & ~queue_full));
+  assign write_go = held_valid & (lost | (~read_issue & space & ~queue_blocked));
   assign consume = held_valid & (write_go | framing_lost);
   assign word_ready = ~held_valid | consume | picture_start;
 
@@ -106,7 +110,13 @@ module slice_input (
   assign next_word = write_word + 18'd1;
   assign accept = consume & ~lost;
   assign first_error = accept & held_error & ~chunk_bad;
-  assign push = first_error & ~receive_slice_failed;
+  // only a word that would add a third failure waits for the queue, because the head may wait for a
+  // pixel of the next slice, whose words can lie behind the second failure
+  assign queue_blocked = queue_full & held_error & ~chunk_bad & ~receive_slice_failed;
+
+  // such a word is taken only with lost framing, whose verified limit lies before its chunk, so its
+  // failure is dropped rather than written over the second entry
+  assign push = first_error & ~receive_slice_failed & ~queue_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,17 +224,72 @@ module slice_input (
   logic [2:0]  fifo_owned;
   logic        flush;
 
+  // the next slice's first entries are read ahead, so that the core starts that slice at once and
+  // does not wait for the rate buffer. These reads take port b only in cycles that no link word can
+  // use, because a read that delays a write holds the whole link.
+  localparam int PRELOAD = 12;
+
+  logic [3:0]  preload_issued;
+  logic [3:0]  preload_count;
+  logic [3:0]  preload_available;
+  logic [18:0] preload_written;
+  logic [7:0]  preload_address;
+  logic [18:0] preload_resume;
+  logic        preload_decide;
+  logic        preload_issue;
+  logic [1:0]  preload_stage;
+
   // after lost framing the entries past the last received word read as zeros, so that the
   // core runs on to the verified limit and never waits for words that will not come
   // at a slice end the first read of the next slice is decided at once, as the core waits for it
   logic [18:0] start_entry;
 
-  assign start_entry = slice_done ? {slice_end_word, 1'b0} : read_entry;
+  assign start_entry = slice_done ? (preload_ready ? preload_resume : {slice_end_word, 1'b0}) : read_entry;
   assign received = start_entry < {write_word, 1'b0};
   assign available = (received | lost) & (slice_done | (read_entry < {slice_end_word, 1'b0}));
   assign flush = picture_start | slice_done;
-  assign fifo_owned = fifo_count + {2'd0, read_issue} + {2'd0, read_stage[0]} + {2'd0, read_stage[1]};
+  assign fifo_owned = fifo_count + {2'd0, read_issue & ~preload_issue} + {2'd0, read_stage[0]} + {2'd0, read_stage[1]};
   assign read_decide = ~picture_start & available & (slice_done | (fifo_owned < 3'(PREFETCH)));
+
+  // the next slice's entries in the rate buffer are counted a cycle late, which only delays a read
+  assign preload_written = {1'b0, write_word} - {1'b0, slice_end_word};
+  assign preload_address = {slice_end_word[6:0], 1'b0} + 8'(preload_issued);
+  assign preload_decide = ~flush & ~read_decide & ~held_valid & ~word_valid & (preload_issued < preload_available);
+  assign preload_ready = (preload_count == 4'(PRELOAD));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload_resume <= 19'd0;
+      preload_available <= 4'd0;
+      preload_issued <= 4'd0;
+      preload_count <= 4'd0;
+      preload_issue <= 1'b0;
+      preload_stage <= 2'd0;
+    end else begin
+      preload_resume <= {slice_end_word, 1'b0} + 19'(PRELOAD);
+      preload_issue <= preload_decide;
+      if (flush || preload_written[18]) begin
+        preload_available <= 4'd0;
+      end else if (preload_written[17:0] >= 18'(PRELOAD / 2)) begin
+        preload_available <= 4'(PRELOAD);
+      end else begin
+        preload_available <= {preload_written[2:0], 1'b0};
+      end
+      if (flush) begin
+        preload_issued <= 4'd0;
+        preload_count <= 4'd0;
+        preload_stage <= 2'd0;
+      end else begin
+        preload_stage <= {preload_stage[0], preload_issue};
+        if (preload_decide) begin
+          preload_issued <= preload_issued + 4'd1;
+        end
+        if (preload_stage[1]) begin
+          preload_count <= preload_count + 4'd1;
+        end
+      end
+    end
+  end
 
   logic [18:0] buffered_words;
 
@@ -251,9 +316,9 @@ module slice_input (
       read_stage <= 2'd0;
       read_zero <= 2'd0;
     end else begin
-      read_issue <= read_decide;
-      read_address <= start_entry[7:0];
-      read_real <= received;
+      read_issue <= read_decide | preload_decide;
+      read_address <= read_decide ? start_entry[7:0] : preload_address;
+      read_real <= read_decide ? received : 1'b1;
       if (picture_start) begin
         read_entry <= 19'd0;
         slice_start_word <= 18'd0;
@@ -271,7 +336,7 @@ module slice_input (
       if (flush) begin
         read_stage <= 2'd0;
       end else begin
-        read_stage <= {read_stage[0], read_issue};
+        read_stage <= {read_stage[0], read_issue & ~preload_issue};
       end
       read_zero <= {read_zero[0], ~read_real};
     end
@@ -288,6 +353,8 @@ module slice_input (
   assign entry_data = fifo_entry[fifo_head];
   assign fifo_pop = entry_valid & entry_ready;
   assign fifo_push = read_stage[1];
+  assign preload_valid = preload_stage[1];
+  assign preload_data = read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

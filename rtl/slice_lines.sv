@@ -1152,6 +1152,9 @@ module slice_lines (
     end
   end
 
-  assign picture_written = ~picture_active | (picture_done & (record_count == 3'd0) & ~failure_valid);
+  // the next picture waits until the last line holds the output role, since once its line 0 is
+  // assigned the ring steps only when its own lines complete
+  assign picture_written = ~picture_active | (picture_done & (record_count == 3'd0) & ~failure_valid
+                                              & ~write_busy & ~present_pred & ~present_above);
 
 endmodule
