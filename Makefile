@@ -14,11 +14,8 @@ STAMPS = $(BUILD)/stamps
 NETLIST = $(SYNTH_DIR)/hawkfish_dsc.v
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/eco
-# The layout that the checks and views read: release 1.1 is release 1.0.1's routed layout with the
-# functional ECO of mk/eco_functional.mk. The base flow (make eco) still lays out the current RTL
-# from scratch, but no release is that layout.
-FUNCTIONAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/functional
-LAYOUT_RESULTS = $(FUNCTIONAL_RESULTS)
+# the layout that the checks and views read: the base flow with its two ECO rounds (make eco)
+LAYOUT_RESULTS = $(ECO_RESULTS)
 PLACED_DEF = $(FLOW_WORK)/hawkfish_dsc_placed.def
 
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
@@ -158,5 +155,7 @@ include mk/abstract_route.mk
 include mk/index_checks.mk
 include mk/overrun_checks.mk
 include mk/overrun_register_rows.mk
-include tools/eco_patch.mk
-include mk/eco_functional.mk
+include mk/picture_start.mk
+include mk/picture_liveness.mk
+include mk/full_rate.mk
+include mk/reset_crossing.mk

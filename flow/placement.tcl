@@ -77,6 +77,37 @@ dict for {slice box} $corridor {
 fence pixel_side [cells_named {*.u_output.u_fifo_read.* u_pixel_reset.* u_pixel_clock_mux.*}] \
     [$core xMax] [$core yMin] [$core yMax]
 
+# test access port
+# The TAP's registers and its reset synchronizer stay at the north end of the centre channel, beside
+# their pins. In shift mode trst_n reaches the tdo register through the reset bypass and must be
+# released within half a tck period of that register's falling edge, 4 ns after the test ports' 16 ns
+# budget. Left free, the placer took the TAP and its reset's bypass to the west edge, 1.6 mm from
+# their pins. The channel is the gap between line buffers under the core clock pin.
+set clock_box [[$block findBTerm core_clk] getBBox]
+set channel_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set channel_left [$core xMin]
+set channel_right [$core xMax]
+foreach inst [cells_named {*.u_line_buffer.u_macro}] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $channel_x} { set channel_left [expr {max($channel_left, [$box xMax] + $halo_pinless)}] }
+    if {[$box xMin] >= $channel_x} { set channel_right [expr {min($channel_right, [$box xMin] - $halo_pinless)}] }
+}
+set test_cells [cells_named {u_test.* u_tap_reset.*}]
+set test_area 0.0
+foreach inst $test_cells {
+    set master [$inst getMaster]
+    set test_area [expr {$test_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set test_height [expr {int(ceil($test_area / $::env(PLACE_DENSITY) / ($channel_right - $channel_left) / $row_height)) * $row_height}]
+set region [odb::dbRegion_create $block test_side]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $channel_left [expr {[$core yMax] - $test_height}] $channel_right [$core yMax]
+set group [odb::dbGroup_create $region test_side]
+foreach inst $test_cells { $group addInst $inst }
+puts [format "placement: test_side holds %d cells in %.2f by %.2f um" [llength $test_cells] \
+    [expr {($channel_right - $channel_left) / double($units)}] [expr {$test_height / double($units)}]]
+
 # slice fences for global placement
 # The placer otherwise spills each slice across the rows of line buffers into the other corridor, and
 # those rows leave few tracks between corridors A and B. These fences hold each slice in its own
