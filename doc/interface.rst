@@ -57,14 +57,17 @@ with ``link_error``, because a chunk lost whole with correct ``link_last``
 flags passes every length check. ``link_ready`` is a register output. It is low during a core reset and for
 the two cycles after it, and whenever the block's two-word input queue cannot
 take another word. A ``link_first`` word is taken and then waits at the head of
-the queue while ``CTRL.ENABLE`` is 0 or the previous picture is still being
-written, so the words behind it are refused from the second cycle on. The queue
-also fills when the rate buffer of the column whose chunk is arriving is full.
+the queue while ``CTRL.ENABLE`` is 0 or until the previous picture is done
+(``PICTURE_DONE``), so the words behind it are refused from the second cycle
+on. The queue also fills when the rate buffer of the column whose chunk is
+arriving is full, or when a word with ``link_error`` would fail a third chunk
+of that column while two earlier failures still wait to be resolved
+(specification, "Chunk errors").
 
 Outside a picture (after reset, after the last chunk of a picture, or after a
 length error) words without ``link_first`` are taken and dropped, and
-``STATUS.STRAY`` is set. A ``link_first`` word starts a picture only when its
-chunk length matches, otherwise it is a length error of the new picture.
+``STATUS.STRAY`` is set. A ``link_first`` word always starts a picture. If its
+first chunk has the wrong length, that picture ends in a length error at once.
 
 ``link_error`` on any word of a chunk, the last included, makes the chunk fail
 verification (specification, "Chunk errors"). A missing ``link_last`` on the
@@ -77,12 +80,18 @@ Pixel streams
 Each stripe is an independent valid/ready stream on ``pixel_clk``. A pixel is
 taken in a cycle in which ``pix_valid[s]`` and ``pix_ready[s]`` are both high.
 ``pix_data``, ``pix_first``, ``pix_line_end`` and ``pix_concealed`` of the
-stripe hold while ``pix_valid[s]`` is high and ``pix_ready[s]`` low. Every
+stripe hold while ``pix_valid[s]`` is high and ``pix_ready[s]`` low, and
+``pix_valid[s]`` stays high until the pixel is taken, except in a reset. Every
 picture delivers ``H`` lines of ``W`` pixels on every stripe, with
 ``pix_first`` on the first pixel of line 0 and ``pix_line_end`` on the last
 pixel of each line. The streams are not aligned with each other. After a
 pixel reset each stripe drops its pixels up to the next picture's first pixel,
-so its next pixel carries ``pix_first``.
+so its next pixel carries ``pix_first``. After ``core_rst_n`` falls, each
+stripe may still deliver pixels for up to 4 ``pixel_clk`` cycles (counted from
+the clock's restart if it is stopped), then drops ``pix_valid`` on a
+``pixel_clk`` edge, withdrawing a pixel not yet taken, and resumes at a later
+picture's first pixel. ``pixel_clk`` may stop, low, for any time. The stripes
+then wait and resume with nothing lost or repeated.
 
 Register port
 -------------
@@ -94,15 +103,17 @@ request in the cycle after it first samples ``cfg_req`` high and raises
 ``cfg_rdata`` valid in that cycle (zero for writes). The requester may present
 its next request in the cycle after ``cfg_ack``. The block does not take a
 request while it is in reset or in the two cycles after it, and it does not
-take the same request twice. A read of an undefined address returns zero and a
-write to it is ignored.
+take the same request twice. A request presented by keeping ``cfg_req`` high
+counts as rising in the cycle after ``cfg_ack``. A read of an undefined address
+returns zero and a write to it is ignored.
 
 Registers
 ~~~~~~~~~
 
 Addresses are byte addresses. RW registers reset to the values shown. The
 parameter registers (0x020 to 0x034) are staged: a write changes nothing until
-``CTRL.APPLY``.
+``CTRL.APPLY``. A read returns the value last written, applied or not. Bits
+that the table does not name read 0, and writes to them are ignored.
 
 =======  ===============  ====  ===========  =====================================
 address  name             type  reset        fields
@@ -115,12 +126,15 @@ address  name             type  reset        fields
                                              reads 0); [2] CLEAR (write 1, reads 0)
 0x014    STATUS           RO                 [0] BUSY (a picture is being taken or
                                              written); [1] ARMED (an applied set
-                                             has not yet been taken by a picture);
+                                             has not yet been taken by a
+                                             link_first word);
                                              [2] STRAY; [3] FRAMING (a length error
                                              in the current picture); [4] OVERRUN
                                              (a slice of the current picture
                                              overran); [15:8] chunk words C of
-                                             the current picture
+                                             the current picture (120, the reset
+                                             set's, until the first picture
+                                             starts)
 0x018    IRQ_STATUS       W1C   0            [0] PICTURE_DONE; [1] CHUNK_ERROR;
                                              [2] FRAMING; [3] STRAY; [4] OVERRUN
 0x01C    IRQ_ENABLE       RW    0            same bits; cfg_irq is high while
@@ -149,13 +163,23 @@ address  name             type  reset        fields
 
 Slice ``s`` has the same seven counters at ``0x100 + 0x20 * s``. Counters
 wrap and are cleared by reset and by ``CTRL.CLEAR``. The first six are 32 bits,
-and ``OVERRUNS`` is 16 bits, read with zeros above. Decode cycles
+and ``OVERRUNS`` is 16 bits, read with zeros above. Each pixel counts once
+per picture (``W x H`` per picture and slice decoder), and a line counts when
+its last pixel is written. Decode cycles
 count from each picture's first reconstructed pixel of the slice decoder to its
 last, both included, and output waits count the cycles within that span in
 which the decoder waits for the output to release a write line.
 
 A picture uses the parameter set that was armed when its ``link_first`` word
-was taken. The reset values describe a 960 by 1,440 picture at 8 bits per
+was taken at the port, however long the word then waits in the input queue.
+A picture starts when its ``link_first`` word leaves the input queue, once the
+previous picture is done and ``CTRL.ENABLE`` is 1. Then STRAY, FRAMING and
+OVERRUN clear, BUSY rises and C shows the picture's chunk length. BUSY reads 0
+while a ``link_first`` waits in the queue for ENABLE. BUSY falls, and
+PICTURE_DONE is raised, when every slice decoder has written the picture's
+last line and stepped its ring until that line holds the output role, so that
+at most that line and the output FIFO's contents remain to be shown on each
+stripe. The reset values describe a 960 by 1,440 picture at 8 bits per
 pixel and 8 bits per component with slices of 8 lines, and rate thresholds
 that suit that format (specification, "Rate control"). The error counter
 counts chunks with ``link_error`` on a word, including one that ends in a
@@ -164,7 +188,8 @@ counts slices that overran (specification, "Slice overrun"). A slice whose
 outcome is a chunk error or lost framing is not counted there, and an overrun
 is not counted as an error. OVERRUN in STATUS and IRQ_STATUS, and the
 counter, are set within 64 core cycles of the overrunning group's parse, not
-counting the cycles that ``WAITS`` counts.
+counting the cycles that ``WAITS`` counts, and before ``PICTURE_DONE`` of that
+picture is raised.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -177,10 +202,21 @@ staged write while a picture is decoded            no effect until APPLY and
 APPLY in the cycle in which a link_first is taken  that picture takes the set
                                                    armed before the APPLY; the
                                                    new set waits, ARMED stays 1
+APPLY while a link_first waits in the input queue  the waiting picture keeps its
+                                                   set; the new set waits for the
+                                                   next link_first, ARMED stays 1
+two link_first words taken in consecutive cycles,  the first picture takes the
+with an APPLY taken in the first one's cycle       set armed before the APPLY and
+                                                   the second the new set
 second APPLY before a picture takes the first      the later set replaces it
 write to a parameter between two APPLYs             only the applied values count
 CTRL.ENABLE cleared during a picture               the picture completes; the
                                                    next link_first is held
+CTRL.ENABLE cleared in the cycle in which a        the link_first is held until
+link_first is taken                                ENABLE is set
+stray word or length error in the cycle before a   STRAY and FRAMING read 0 once
+link_first                                         the new picture has started;
+                                                   IRQ_STATUS keeps its bit
 counter read in the cycle of an increment          the value before the increment
 CLEAR in the cycle of an increment                 the counter reads 0 after
 IRQ_STATUS write of 1 in the cycle an event sets   the bit stays set
@@ -213,8 +249,8 @@ access in the first cycle after core_rst_n ends    not taken until the internal
                                                    reset ends; then acknowledged
                                                    as usual
 link word in the first cycle after core_rst_n      refused (link_ready low)
-link_first offered while the previous picture      taken into the queue, which
-is still being written                             then holds the link
+link_first offered before the previous picture is  taken into the queue, which
+done                                               then holds the link
 pixel ready in the first cycle after pixel_rst_n   no pixel is offered until the
                                                    next picture's first pixel
 TAP access in the first cycle after trst_n ends    the TAP stays in
@@ -243,10 +279,8 @@ MBIST_SIG    0x6     128    signature of slice s in bits [32*s+31:32*s], bit 0
 BYPASS       0xF     1      bypass
 ===========  ======  =====  ====================================================
 
-STRAY and FRAMING clear when the next picture starts. BUSY falls, and
-PICTURE_DONE is raised, when every slice decoder has written the picture's
-last line, which can be before the last pixels leave the output FIFOs. Every
-code not in the table selects BYPASS. Test-Logic-Reset clears MBIST_CTRL. RUN
+Capture-DR of MBIST_CTRL loads its current value. MBIST_STAT and MBIST_SIG are
+valid once DONE is set. Every code not in the table selects BYPASS. Test-Logic-Reset clears MBIST_CTRL. RUN
 starts a test on its rising edge while SELECT is set; DONE means that every
 slice selected at the start has finished (it reads 1 at once with a mask of
 0), and clearing SELECT stops a running test with DONE left at 0. A test takes

@@ -201,7 +201,9 @@ three substreams:
    ``F > rc_hi2``; else ``QP + 1`` if ``F > rc_hi``; else ``QP - 1`` if
    ``F < rc_lo``; else unchanged; always limited to ``[0, qp_max]``.
 
-All thresholds are signed 16-bit values. ``qp_init`` is used for the first
+All thresholds are signed 16-bit values. ``rc_floor`` must be at most
+``-3 * bpp``, and the other thresholds may take any signed 16-bit value, in
+any order. ``qp_init`` is used for the first
 group of a slice as written, and only updated values are limited to
 ``qp_max``. The padding of group ``g`` leaves funnel 0 before the mux words
 for group ``g + 1`` are fetched.
@@ -346,11 +348,13 @@ pixels leave with ``pix_concealed`` high.
 Picture boundaries
 ~~~~~~~~~~~~~~~~~~
 
-A ``link_first`` word is held in the input queue until every pixel of the
-previous picture is committed or concealed on every column, so every picture
-delivers all its lines on every stripe. The parameter set is copied
-for the new picture when its ``link_first`` word is taken, and each column
-loads that copy and clears its line valid bits at its own picture start. A
+A ``link_first`` word is held in the input queue until every column has
+committed or concealed every pixel of the previous picture and stepped its ring
+until that picture's last line holds the output role, so every picture
+delivers all its lines on every stripe. The parameter set is copied when the
+picture's ``link_first`` word is taken at the port and stays with that word
+while it waits in the queue, and each column loads that copy and clears its
+line valid bits at its own picture start. A
 picture with no new APPLY before it takes the set applied last.
 
 Architecture
@@ -368,13 +372,15 @@ unit                          function
 ``test_controller``           TAP, memory BIST control, BIST enable register
 ``slice_decoder`` (each)      one slice column, built from the units below
 ``slice_input``               rate buffer writes, read, write and verified
-                              pointers, word counts, chunk verification
+                              pointers, word counts, chunk verification,
+                              read-ahead of the next slice's first entries
 ``slice_demux``               mux words from the rate buffer into three funnels
 ``slice_entropy``             three substream parsers, prefix and suffix
 ``slice_rate_control``        fullness, padding and the next ``QP``
 ``slice_reconstruct``         prediction, dequantization, colour history
 ``slice_lines``               the four-line ring, commitment, concealment
-``slice_output``              output FIFO to the pixel clock, YCoCg-R to RGB
+``slice_output``              16-pixel output FIFO to the pixel clock,
+                              YCoCg-R to RGB
 ``mbist_sequencer`` (each)    march test and signature register of one slice
 ============================  ==============================================
 
@@ -401,8 +407,8 @@ concealment reads only final lines, and the output line is always final. The
 rate buffer alone would not bound the decode lead, since its 128 words are 25
 chunks at 48 pixels and 6 bits per pixel. After the last line of a picture the
 ring steps three times with nothing written, under the same condition, so that
-the last three lines are shown, and the next picture's line 0 starts only in a
-buffer that the output has released. Each buffer keeps the width and last-line
+the last three lines are shown, and the next picture starts only after these
+steps, with its line 0 in a buffer that the output has released. Each buffer keeps the width and last-line
 flag of the picture whose line it holds, and the output uses those rather than
 the parameters already loaded for the next picture.
 
@@ -420,17 +426,25 @@ These rules come from the Murphi models of the commit protocol and the ring
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Throughput is one pixel per core cycle per slice decoder while a line is
-decoded. The status counters measure it: decode cycles run from each
+Throughput is one pixel per core cycle per slice decoder, from a picture's
+first reconstructed pixel to its last, slice starts included, not counting
+output waits. The status counters measure it: decode cycles run from each
 picture's first reconstructed pixel of a slice decoder to its last, and the
 bench's figure ``decode_pixels_per_kcycle`` is
 ``1000 * pixels / (decode cycles - output waits)``, summed over the slice
-decoders and rounded down.
+decoders and rounded down. During a slice the decoder reads the next slice's
+first twelve rate-buffer entries in cycles that the link does not use, so the
+next slice parses its first group in the cycle after the previous slice ends,
+and the reconstruction queue covers that cycle.
 
-With its source never holding the link and the pixel stream never held, stripe
-``s`` shows its first pixel (``pix_first``) no earlier than ``3 * W`` core
-cycles and no later than ``3 * W + (s + 1) * C + 96`` core cycles plus 8
-pixel clock cycles after the ``link_first`` word is taken.
+For a picture of three lines or more without chunk errors or slice overruns,
+whose ``link_first`` word is taken with every earlier picture shown, its source
+never holding the link and the pixel stream never held, stripe ``s`` shows its
+first pixel (``pix_first``) no earlier than ``3 * W`` core cycles and no later
+than ``3 * W + (s + 1) * C + 96`` core cycles plus 8 pixel clock cycles after
+the ``link_first`` word is taken. A picture of one or two lines shows its line
+0 after the drain steps, earlier than ``3 * W``, and a failed chunk or an
+overrun in the first lines can delay the first pixel beyond the upper bound.
 
 Every picture ends. For a picture that the link frames correctly (chunk errors
 and overruns allowed, no length error), with no reset during it and the pixel
@@ -494,11 +508,16 @@ reset            minimum length        effect when applied alone
 ===============  ====================  =========================================
 ``core_rst_n``   8 core_clk cycles     registers to defaults, decoding stopped,
                  (64 ns)               ``link_ready`` and ``cfg_ack`` low, every
-                                       output FIFO held empty, so the stripes
-                                       stop at a pixel boundary
+                                       output FIFO held empty until its pixel
+                                       side has answered, so each stripe drops
+                                       ``pix_valid`` on a pixel_clk edge within
+                                       4 pixel_clk cycles, withdrawing a pixel
+                                       not yet taken
 ``pixel_rst_n``  8 pixel_clk cycles    pixel ports idle, every output FIFO held
-                 (89 ns)               empty, and each stripe drops its pixels
-                                       up to the next picture's first pixel
+                 (89 ns)               empty from within 3 core_clk cycles
+                                       until the pixel reset has ended, and
+                                       each stripe drops its pixels up to the
+                                       next picture's first pixel
 ``trst_n``       2 tck cycles (80 ns)  TAP and memory BIST control to their
                                        defaults, BIST stopped
 ===============  ====================  =========================================
@@ -507,9 +526,13 @@ A pixel reset drops every pixel in the output FIFOs. If the next picture's
 first pixel is already in a FIFO, it is dropped too, and that stripe resumes
 at the first pixel of the picture after it.
 
-A minimum length covers the two-flop synchronizer of the reset's own domain
-and the three-cycle handshake with which each output FIFO side learns that the
-other side is in reset. No port accepts a transfer while the logic behind it
+A minimum length covers the two-flop synchronizer of the reset's own domain.
+Each output FIFO side learns of the other domain's reset through a two-flop
+synchronizer on its own clock and keeps the FIFO empty until the other side
+has answered, so either reset may be applied with the other clock stopped,
+and a stripe stopped by a core reset counts its 4 pixel_clk cycles from the
+clock's restart. In test mode the synchronizers are bypassed and the other
+domain's reset clears a FIFO side at once. No port accepts a transfer while the logic behind it
 is in reset, and the internal reset ends two cycles of the port's own clock
 after the port reset is released.
 
@@ -647,7 +670,7 @@ Static drop is limited to 2% per rail at 1.25 times the heavier of two loads,
 the three slices decoding a high-entropy picture at full rate or shift with
 every chain toggling each cycle, which is 1.6% at the workload's own power.
 Horizontal spreading on Metal5 is the weak direction, so the Metal5 straps are
-wide (2.8 um) and dense (22.68 um pitch).
+wide (2.6 um) and dense (22.68 um pitch).
 
 Clock trees
 -----------

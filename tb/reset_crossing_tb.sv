@@ -10,8 +10,9 @@ module reset_crossing_tb;
   localparam int PICTURE = 0;
   localparam int FILL_CYCLES = 64;
   localparam int WINDOW_EDGES = 32;
-  localparam int STOP_LIMIT = 8;
-  localparam int WRITE_STOP_LIMIT = 8;
+  // the specification's bounds for each reset alone
+  localparam int STOP_LIMIT = 4;
+  localparam int WRITE_STOP_LIMIT = 3;
   localparam int RESTART_EDGES = 8;
   localparam realtime STOPPED_NS = 200.0;
   localparam realtime SETTLE_NS = 0.01;
