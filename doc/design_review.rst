@@ -28,8 +28,9 @@ R4    The throughput figure hid stalls at line      high      Decode cycles run 
       consistent.                                             counters against its own pixel counts
                                                               and the latency.
 R5    With output at line n-3 the last three lines  high      The ring steps three times after the      every bench run waits for all       closed
-      of a picture appear only with the next                  last line; line 0 starts only in a        pixels; Murphi ring model
-      picture, and never for the last one.                    released buffer.
+      of a picture appear only with the next                  last line, and the next picture starts    pixels; Murphi ring model; make
+      picture, and never for the last one.                    only after those steps, with line 0 in a  picture-liveness
+                                                              released buffer.
 R6    Scanned reset synchronizers reset the design  high      Reset bypass with test_mode; resets held  scan shift simulation with zeros    closed
       during shift and fire at different times in             inactive by the tester; reset paths       in the synchronizers passes; four-
       capture.                                                timed in shift and capture.               state simulation passes; reset
@@ -73,9 +74,9 @@ R16   The next link_first cut off a picture still   high      A link_first word 
       being concealed.                                        pixel of the previous picture is          model
                                                               committed or concealed; valid bits clear
                                                               at each slice's picture start.
-R17   One picture could be decoded with two         high      Staged registers take effect only         bench runs registers and formats    closed
-      parameter sets when software writes between             through APPLY; the armed set is copied
-      two slices' starts.                                     once at link_first.
+R17   One picture could be decoded with two         high      Staged registers take effect only         bench runs registers and formats;   closed
+      parameter sets when software writes between             through APPLY; the armed set is copied    make picture-start-checks
+      two slices' starts.                                     once, when the port takes link_first.
 R18   After a pixel reset alone the stripes         medium    After a pixel reset each stripe drops     bench run resets                    closed
       restart in mid-line without pix_first and               its pixels up to the next picture's
       misalign.                                               first pixel.

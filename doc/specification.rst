@@ -529,12 +529,14 @@ at the first pixel of the picture after it.
 A minimum length covers the two-flop synchronizer of the reset's own domain.
 Each output FIFO side learns of the other domain's reset through a two-flop
 synchronizer on its own clock and keeps the FIFO empty until the other side
-has answered, so either reset may be applied with the other clock stopped,
-and a stripe stopped by a core reset counts its 4 pixel_clk cycles from the
-clock's restart. In test mode the synchronizers are bypassed and the other
-domain's reset clears a FIFO side at once. No port accepts a transfer while the logic behind it
-is in reset, and the internal reset ends two cycles of the port's own clock
-after the port reset is released.
+has answered, so either reset may be applied with the other clock stopped.
+A stripe stopped by a core reset then counts its 4 pixel_clk cycles from the
+pixel clock's restart, and a FIFO emptied by a pixel reset its 3 core_clk
+cycles from the core clock's restart. In test mode the synchronizers are
+bypassed and the other domain's reset clears a FIFO side at once. No port
+accepts a transfer while the logic behind it is in reset, and the internal
+reset ends two cycles of the port's own clock after the port reset is
+released.
 
 ================  =================================  ==========================
 mode              case analysis                      clocks

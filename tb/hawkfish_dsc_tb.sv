@@ -1486,6 +1486,36 @@ module hawkfish_dsc_tb;
     wait_pixels({which, " reset"});
   endtask
 
+  // The core clock stops low through a whole pixel reset and for 200 ns after
+  // it. The output FIFOs must drop what they hold, and nothing new reaches them
+  // without core_clk, so no stripe may offer a pixel until the clock is back.
+  task automatic pixel_reset_core_stopped(input int delay);
+    int half = u_pixels.picture_pixels(reset_picture) / 2;
+    int mark = u_pixels.expected_count[0] + half + delay;
+    realtime restart;
+    $display("%0t: pixel reset with core_clk stopped, %0d pixels after the middle of stripe 0", $realtime, delay);
+    fork
+      send_picture(reset_picture);
+      begin
+        wait_stripe(0, mark);
+        stop_clocks();
+        u_pixels.resync_after_reset(1);
+        pulse_pixel_reset();
+        restart = $realtime + 200.0;
+        while ($realtime < restart) begin
+          @(posedge pixel_clk);
+          #1;
+          for (int s = 0; s < SLICE_COUNT; s++) begin
+            if (pix_valid[s] !== 1'b0) report($sformatf("stripe %0d offers a pixel after a pixel reset with core_clk stopped", s));
+          end
+        end
+        clocks_stopped = 0;
+      end
+    join
+    send_picture(reset_picture);
+    wait_pixels("pixel reset with core_clk stopped");
+  endtask
+
   // Each reset alone while a slice conceals the rest of its picture after an
   // overrun, with reads of OVERRUNS and STATUS from the first core cycle after
   // the reset ends. A core reset clears both. A pixel or TAP reset leaves the
@@ -1636,6 +1666,10 @@ module hawkfish_dsc_tb;
     // start swept over one word crossing between the clocks
     for (int delay = 1; delay < 8; delay++) reset_in_traffic("core", delay);
     for (int delay = 1; delay < 6; delay++) reset_in_traffic("pixel", delay);
+
+    // pixel reset with the core clock stopped, at two write pointer values
+    pixel_reset_core_stopped(0);
+    pixel_reset_core_stopped(5);
 
     // each reset alone in the concealment after an overrun
     reset_in_overrun("core");

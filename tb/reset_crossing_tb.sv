@@ -30,14 +30,20 @@ module reset_crossing_tb;
   logic core_clk = 0;
   logic pixel_clk = 0;
   logic tck = 0;
+  bit   core_clock_stopped = 0;
   bit   pixel_clock_stopped = 0;
   logic core_rst_n = 0;
   logic pixel_rst_n = 0;
   logic trst_n = 0;
 
-  initial forever #(core_period / 2) core_clk = ~core_clk;
+  // a stopped clock finishes its high phase and stays low, and restarts on its own grid
+  initial begin
+    forever begin
+      #(core_period / 2);
+      if (core_clk || !core_clock_stopped) core_clk = ~core_clk;
+    end
+  end
 
-  // a stopped pixel clock finishes its high phase and stays low, and restarts on its own grid
   initial begin
     #3.3;
     forever begin
@@ -196,6 +202,7 @@ module reset_crossing_tb;
   int          stop_largest = -1;
   int          write_stop_smallest = -1;
   int          write_stop_largest = -1;
+  int          stopped_offers = 0;
 
   function automatic void report(input string message);
     errors++;
@@ -497,13 +504,34 @@ module reset_crossing_tb;
 
   // pixel reset
 
+  // last change of every free_count in the window, in core_clk edges from its opening
+  function automatic void check_write_stop(input string since, output string values, output string edges);
+    int order [$];
+    values = "";
+    edges = "";
+    foreach (names[i]) if (signals[i] == "free_count") order.push_back(i);
+    order.sort() with (names[item]);
+    if (order.size() != SLICE_COUNT) report($sformatf("pass %0d: %0d free_count checkers bound, not %0d", passes, order.size(), SLICE_COUNT));
+    foreach (order[k]) begin
+      int i = order[k];
+      values = {values, $sformatf(" %0d", last_value[i])};
+      if (!changed[i]) begin
+        edges = {edges, " -"};
+        continue;
+      end
+      edges = {edges, $sformatf(" %0d", last_change_edge[i])};
+      note_figure(write_stop_smallest, write_stop_largest, int'(last_change_edge[i]));
+      if (last_change_edge[i] > WRITE_STOP_LIMIT)
+        report($sformatf("pass %0d: free_count still changed %0d core_clk edges after %s (%s)", passes, last_change_edge[i], since, names[i]));
+    end
+  endfunction
+
   // pixel reset in line 1, one stripe held with its FIFO full
   task automatic pixel_reset_pass(input realtime offset);
     int held = passes % SLICE_COUNT;
     int start [SLICE_COUNT];
-    int order [$];
-    string values = "";
-    string edges = "";
+    string values;
+    string edges;
 
     passes++;
     for (int s = 0; s < SLICE_COUNT; s++) start[s] = u_pixels.expected_count[s];
@@ -526,25 +554,62 @@ module reset_crossing_tb;
       end
     join
 
-    // write sides settled
-    foreach (names[i]) if (signals[i] == "free_count") order.push_back(i);
-    order.sort() with (names[item]);
-    if (order.size() != SLICE_COUNT) report($sformatf("pass %0d: %0d free_count checkers bound, not %0d", passes, order.size(), SLICE_COUNT));
-    foreach (order[k]) begin
-      int i = order[k];
-      values = {values, $sformatf(" %0d", last_value[i])};
-      if (!changed[i]) begin
-        edges = {edges, " -"};
-        continue;
-      end
-      edges = {edges, $sformatf(" %0d", last_change_edge[i])};
-      note_figure(write_stop_smallest, write_stop_largest, int'(last_change_edge[i]));
-      if (last_change_edge[i] > WRITE_STOP_LIMIT)
-        report($sformatf("pass %0d: free_count still changed %0d core_clk edges after the fall of pixel_rst_n (%s)", passes, last_change_edge[i], names[i]));
-    end
+    check_write_stop("the fall of pixel_rst_n", values, edges);
     $display("pass %0d: pixel reset %0.3f ns after a core_clk edge, stripe %0d held: free_count settled at%s after%s core_clk edges",
              passes, offset, held, values, edges);
     whole_picture($sformatf("pixel reset %0.3f ns after a core_clk edge, next picture", offset));
+  endtask
+
+  // core clock stopped through the whole pixel reset and for a while after it
+  // the FIFOs must drop what they hold and cannot be written without core_clk, so no stripe may
+  // offer a pixel until the clock is back
+  task automatic stopped_core_pass(input int shift, input realtime offset);
+    int held = passes % SLICE_COUNT;
+    int start [SLICE_COUNT];
+    int offers = 0;
+    realtime restart;
+    string values;
+    string edges;
+
+    passes++;
+    for (int s = 0; s < SLICE_COUNT; s++) start[s] = u_pixels.expected_count[s];
+    u_pixels.append_picture(PICTURE);
+    fork
+      u_link.send(first_word, last_word);
+      begin
+        for (int s = 0; s < SLICE_COUNT; s++) wait_stripe(s, start[s] + width + width / 2 + shift);
+        u_pixels.hold_from[held] = u_pixels.received[held];
+        repeat (FILL_CYCLES) @(posedge pixel_clk);
+        @(posedge core_clk);
+        core_clock_stopped = 1;
+        #(offset);
+        u_pixels.resync_after_reset(1);
+        pixel_rst_n = 0;
+        #(8 * pixel_period);
+        pixel_rst_n = 1;
+        u_pixels.hold_from[held] = -1;
+        restart = $realtime + STOPPED_NS;
+        while ($realtime < restart) begin
+          @(posedge pixel_clk);
+          #(SETTLE_NS);
+          for (int s = 0; s < SLICE_COUNT; s++) begin
+            if (pix_valid[s] === 1'b0) continue;
+            offers++;
+            report($sformatf("pass %0d: stripe %0d offers a pixel (0x%09h) after the pixel reset with core_clk stopped", passes, s, port_pixel(s)));
+          end
+        end
+        open_window();
+        core_clock_stopped = 0;
+        repeat (WINDOW_EDGES) @(posedge core_clk);
+        close_window();
+      end
+    join
+
+    stopped_offers += offers;
+    check_write_stop("the core clock restarted", values, edges);
+    $display("pass %0d: pixel reset %0.3f ns after the last core_clk edge, stop %0d pixels later, stripe %0d held: %0d pixels offered with core_clk stopped, free_count settled at%s after%s core_clk edges of the restarted clock",
+             passes, offset, shift, held, offers, values, edges);
+    whole_picture($sformatf("pixel reset with core_clk stopped, stop %0d pixels later, next picture", shift));
   endtask
 
   // runs
@@ -569,10 +634,16 @@ module reset_crossing_tb;
     pixel_reset_pass(core_period - 0.02);
   endtask
 
+  task automatic run_stopped_core();
+    realtime offsets [2] = '{0.02, 6.0};
+    for (int shift = 0; shift < 8; shift++) stopped_core_pass(shift, offsets[shift % 2]);
+  endtask
+
   function automatic int planned_passes(input string name);
     if (name == "core_reset_flowing" || name == "core_reset_held") return 24;
     if (name == "core_reset_clock_stopped") return 12;
     if (name == "pixel_reset") return 18;
+    if (name == "pixel_reset_clock_stopped") return 8;
     return 0;
   endfunction
 
@@ -592,9 +663,15 @@ module reset_crossing_tb;
     if (test_name == "core_reset_flowing") run_core_reset(0);
     else if (test_name == "core_reset_held") run_core_reset(1);
     else if (test_name == "core_reset_clock_stopped") run_stopped_clock();
+    else if (test_name == "pixel_reset_clock_stopped") run_stopped_core();
     else run_pixel_reset();
 
-    if (test_name == "pixel_reset") begin
+    if (test_name == "pixel_reset_clock_stopped") begin
+      $display("reset crossing run %s: %s (%0d passes, %0d pixels offered with core_clk stopped, %0d watched changes, %0d off a core_clk edge, FIFO write sides settled after %0d to %0d core_clk edges of the restarted clock, limit %0d)",
+               test_name, total_errors() == 0 && passes == planned_passes(test_name) && write_stop_largest >= 0 ? "pass" : "fail",
+               passes, stopped_offers, reset_crossing_records::changes, reset_crossing_records::errors, write_stop_smallest, write_stop_largest, WRITE_STOP_LIMIT);
+      $display("FIGURE pixel_reset_write_stop_core_cycles %0d", write_stop_largest);
+    end else if (test_name == "pixel_reset") begin
       $display("reset crossing run %s: %s (%0d passes, %0d watched changes, %0d off a core_clk edge, FIFO write sides settled after %0d to %0d core_clk edges, limit %0d)",
                test_name, total_errors() == 0 && passes == planned_passes(test_name) && write_stop_largest >= 0 ? "pass" : "fail",
                passes, reset_crossing_records::changes, reset_crossing_records::errors, write_stop_smallest, write_stop_largest, WRITE_STOP_LIMIT);
