@@ -4,9 +4,9 @@ load_design $::env(ECO_ROUND_START) $start_sdc
 source flow/eco_steps.tcl
 set_propagated_clock [all_clocks]
 
-# The last step of the functional ECO mends only slew and load, on the routed extraction. A timing
-# round's area recovery can shrink a driver whose wires it does not see yet: on run 30's layout the
-# second round left three SRAM BIST address pins of slice 1 over their slew limit.
+# The last step mends only slew and load, on the routed extraction. A timing round's area recovery
+# can shrink a driver whose wires it does not see yet: on run 30's layout the second round left three
+# SRAM BIST address pins of slice 1 over their slew limit.
 remove_fill_cells
 extract $::env(RESULTS_DIR)/5_eco_electrical.spef
 report_state before

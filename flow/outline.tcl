@@ -29,8 +29,6 @@ foreach inst [$block getInsts] {
     if {[dict exists $area $region]} { set placed [expr {$placed + [dict get $area $region]}] }
     dict set area $region $placed
 }
-set free {}
-dict for {region placed} $area { dict set free $region [expr {$placed * 100.0 / $::env(FLOORPLAN_UTILIZATION)}] }
 
 # macros with their halos
 set halo_pin_side $::env(HALO_PIN_SIDE)
@@ -54,18 +52,30 @@ set rate_area [expr {([$rate_buffer getWidth] / double($units) + 2 * $halo_pinle
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 set minimum $::env(CHANNEL_MINIMUM)
 set half_width [expr {2 * $line_width}]
-set corridor_a [snap [expr {(max([dict get $free slice_0], [dict get $free slice_1]) + $rate_area) / $half_width}] $row_height]
-set centre_height [expr {3 * $line_height + $corridor_a}]
-set centre_channel [snap [expr {max($::env(CHANNEL_CENTRE), [dict get $free centre] / $centre_height)}] $site_width]
-set inner_width [expr {2 * $half_width + $centre_channel}]
-set corridor_b [snap [expr {([dict get $free slice_2] + $rate_area) / $inner_width}] $row_height]
-set core_height [snap [expr {$centre_height + $corridor_b}] $row_height]
-set west_channel [snap [expr {max($::env(CHANNEL_WEST), [dict get $free west] / $core_height)}] $site_width]
-set east_channel [snap [expr {max($minimum, [dict get $free pixel] / $core_height)}] $site_width]
-set core_width [expr {$west_channel + $inner_width + $east_channel}]
-
 set margin_x [snap $::env(CORE_MARGIN) $site_width]
 set margin_y [snap $::env(CORE_MARGIN) $row_height]
+
+# The outline was fixed at RTL freeze. The corridors and channels are sized at the planned
+# utilization, or, where the RTL has grown since, at the lowest utilization in steps of 0.1% whose die
+# stays within the frozen area.
+set utilization $::env(FLOORPLAN_UTILIZATION)
+while 1 {
+    set free {}
+    dict for {region placed} $area { dict set free $region [expr {$placed * 100.0 / $utilization}] }
+    set corridor_a [snap [expr {(max([dict get $free slice_0], [dict get $free slice_1]) + $rate_area) / $half_width}] $row_height]
+    set centre_height [expr {3 * $line_height + $corridor_a}]
+    set centre_channel [snap [expr {max($::env(CHANNEL_CENTRE), [dict get $free centre] / $centre_height)}] $site_width]
+    set inner_width [expr {2 * $half_width + $centre_channel}]
+    set corridor_b [snap [expr {([dict get $free slice_2] + $rate_area) / $inner_width}] $row_height]
+    set core_height [snap [expr {$centre_height + $corridor_b}] $row_height]
+    set west_channel [snap [expr {max($::env(CHANNEL_WEST), [dict get $free west] / $core_height)}] $site_width]
+    set east_channel [snap [expr {max($minimum, [dict get $free pixel] / $core_height)}] $site_width]
+    set core_width [expr {$west_channel + $inner_width + $east_channel}]
+    set die_area [expr {(2 * $margin_x + $core_width) * (2 * $margin_y + $core_height)}]
+    if {$die_area <= $::env(OUTLINE_AREA)} break
+    set utilization [expr {$utilization + 0.1}]
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
@@ -78,8 +88,8 @@ set ::env(CORRIDOR_A) $corridor_a
 set ::env(CORRIDOR_B) $corridor_b
 
 dict for {region placed} $area {
-    puts [format "outline: %-7s %9.0f um2 placed, %9.0f um2 free at %s%%" $region $placed [dict get $free $region] \
-        $::env(FLOORPLAN_UTILIZATION)]
+    puts [format "outline: %-7s %9.0f um2 placed, %9.0f um2 free at %.1f%%" $region $placed [dict get $free $region] \
+        $utilization]
 }
 puts [format "outline: channels west %.2f, centre %.2f, east %.2f um; halves %.2f um" \
     $west_channel $centre_channel $east_channel $half_width]

@@ -93,6 +93,18 @@ foreach inst [cells_named {*.u_line_buffer.u_macro}] {
     if {[$box xMin] >= $channel_x} { set channel_right [expr {min($channel_right, [$box xMin] - $halo_pinless)}] }
 }
 set test_cells [cells_named {u_test.* u_tap_reset.*}]
+# the bypass multiplexer behind the synchronizer has no name of its own: it is the synchronizer's load
+foreach inst [cells_named {u_tap_reset.*}] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {[$load isInputSignal] && ![string match u_* [$cell getName]] && [lsearch -exact $test_cells $cell] < 0} {
+                lappend test_cells $cell
+            }
+        }
+    }
+}
 set test_area 0.0
 foreach inst $test_cells {
     set master [$inst getMaster]
