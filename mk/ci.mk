@@ -21,10 +21,21 @@ early-check: $(PLACED_DEF)
 layout-check: eco
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j 8 --out $(BUILD)/signoff/layout
 
+# The model tests and sign-off's function checks run beside the layout and its checks, on threads of
+# their own, and their log follows the layout's. CI fails when either part fails.
+CI_FUNCTION_STEPS = model-test function-check
+CI_LAYOUT_STEPS = synth equivalence-synth early-check eco layout-check check-floorplan check-floorplan-case \
+    equivalence-final scan-stitch-case overrun-register-rows picture-start-checks picture-liveness full-rate \
+    reset-crossing
+
 ci:
-	scripts/ci_steps.sh model-test function-check synth equivalence-synth early-check eco layout-check \
-	    check-floorplan check-floorplan-case equivalence-final scan-stitch-case overrun-register-rows \
-	    picture-start-checks picture-liveness full-rate reset-crossing
+	@mkdir -p $(BUILD)
+	@scripts/ci_steps.sh $(CI_FUNCTION_STEPS) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	    scripts/ci_steps.sh $(CI_LAYOUT_STEPS); layout=$$?; \
+	    wait $$function; function_status=$$?; \
+	    cat $(BUILD)/ci_function.log; \
+	    echo "CI: layout steps exit $$layout, function steps exit $$function_status"; \
+	    test $$layout = 0 && test $$function_status = 0
 
 # the whole sign-off, then the project's own checks on the same layout
 # A release gives SIGNOFF_FLAGS=--release, under which nothing may be open.
