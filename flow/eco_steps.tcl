@@ -49,7 +49,9 @@ proc take_snapshot {} {
 }
 
 # Only new and resized cells may move: the others are locked through legalization. The wires of
-# every net at a new, resized or moved cell are then routed again.
+# every net at a new, resized or moved cell are then routed again. A net counts whether or not it
+# still has wires, since buffer insertion during an incremental global route removes the wires of
+# the nets that it changes, and a new net has none.
 proc place_and_route_changes {} {
     set block [ord::get_db_block]
     set locked {}
@@ -69,10 +71,12 @@ proc place_and_route_changes {} {
             $::eco_before($inst) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { dict set touched $net 1 }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
         }
     }
-    foreach net [dict keys $touched] { odb::dbWire_destroy [$net getWire] }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     puts "eco: [dict size $touched] nets routed again"
     global_route -end_incremental
     if {![dict size $touched]} return
