@@ -9,17 +9,23 @@ modes. ``make handoff`` builds them from the committed sources into
 chains are in the generated "Integration tables" document, taken from the
 views of the release layout.
 
-Release 1.1 adds the slice overrun (specification, "Slice overrun"):
+Release 1.1 added the slice overrun (specification, "Slice overrun"):
 ``STATUS.OVERRUN``, bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (OVERRUN, which
 drives ``cfg_irq`` like the other four), and the 16-bit ``SLICEn_OVERRUNS``
 counters at ``0x118 + 0x20 * s``. Software tells an overrun from a chunk error
 by these bits, since a slice whose outcome is a chunk error or lost framing
-counts no overrun. Release 1.1's layout is release 1.0.1's with a functional
-ECO: ports, pins, pin order, outline and the placement of every cell that the
-ECO did not add, resize or list stay as they were (sign-off's [frozen] check),
-so a top built for release 1.0.1 keeps its floorplan and routing to the
-block. The views are rebuilt from release 1.1's layout; their timing differs
-from release 1.0.1's by the ECO's repairs.
+counts no overrun.
+
+Release 1.2 changes what the ports show in a few places, each given in the
+interface description: a picture takes the parameter set armed when the port
+took its ``link_first`` word, ``PICTURE_DONE`` comes once every slice decoder
+has stepped its ring until the picture's last line holds the output role (so
+back-to-back pictures leave the stripes idle for 1.3 to 1.5 line times at each
+boundary), a core reset stops each stripe on a ``pixel_clk`` edge within 4
+cycles, and ``link_ready`` also falls while a flagged word would fail a third
+chunk of its column. Release 1.2 is laid out anew within the outline fixed at
+RTL freeze, with the same pins and supply taps, so a top keeps its floorplan
+but must take the new views, routed netlist and parasitics.
 
 Views
 -----

@@ -20,8 +20,9 @@ utilization came to 8.02 mm2, over the chip's allowance of 7 mm2 and over the
 150,000 cells that one sign-off run can hold on the project's machine. With
 three slice decoders the block comes nearest the planned 105,000 cells, so
 ``SLICE_COUNT`` is 3, with 12 line buffers and 3 rate buffers. A slice decoder
-is about 38,000 cells, of which the colour history is about 6,800, and the
-shared units about 13,000.
+was about 38,000 cells at the first synthesis, of which the colour history is
+about 6,800, and the shared units about 13,000. The present RTL synthesizes to
+134,947 cells.
 
 Ports, registers and the rules for requests that meet are given in the
 interface description (doc/interface.rst). This document gives the decoding
@@ -651,6 +652,11 @@ logic needs 154 um and its routing sets 190.08 um, the west channel is
 3488.48 by 1757.70 um inside margins of 20.16 um (x) and 22.68 um (y). The
 placed utilization came to 60.2% overall and 62.6 to 63.6% in the corridors
 (runs, run 10).
+
+The outline stays at this size after RTL freeze. The present RTL places about
+10% more in each slice (slice 0 768,078 um2), so the outline script sizes the
+corridors at the lowest utilization, in steps of 0.1%, whose die fits the
+frozen area of 6,365,000 um2. That is 68.6%, which gives the corridors above.
 
 RTL freeze
 ----------
