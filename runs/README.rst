@@ -21,7 +21,10 @@ slack, electrical and [frozen] checks on the layouts of release 1.1's
 functional ECO by override, run 32 the whole sign-off run on the last of them
 with ``--record``, and runs 33 and 34 the release runs of release 1.1 from
 clean clones of commits b34bc0c and 7a3ad74, and run 35 sign-off's DRC alone
-with the kit's extra rules on release 1.1's layout. Their WNS is the worst over
+with the kit's extra rules on release 1.1's layout. Runs 36 to 41 are the base
+flow with its ECO rounds on release 1.1's RTL (36, 37) and on release 1.2's
+(38 to 41), whose figures are the flow's own after its last ECO round, and run
+42 the whole sign-off run on the layout of run 41. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -64,6 +67,12 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 33   2026-12-25  3       release 1.1 (PASS)     +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
 34   2026-12-25  3       release 1.1 (PASS)     +0.027    0         +0.048     186       0      6.363      release_1_1_eco.rst
 35   2026-12-25  3       sign-off, extra DRC    n/a       n/a       n/a        n/a       0      6.363      release_1_1_eco.rst
+36   2026-12-26  3       ECO (base flow)        -0.847    -0.183    +0.012     n/r       0      6.376      release_1_2.rst
+37   2026-12-26  3       ECO (base flow)        -0.773    -0.256    -0.836     n/r       0      6.376      release_1_2.rst
+38   2026-12-26  3       ECO (base flow)        -0.854    -0.636    -0.036     n/r       0      6.763      release_1_2.rst
+39   2026-12-26  3       ECO (base flow)        -0.149    -0.764    -0.039     n/r       0      6.363      release_1_2.rst
+40   2026-12-26  3       ECO (base flow)        -0.181    -5.922    +0.022     n/r       0      6.363      release_1_2.rst
+41   2026-12-26  3       ECO (base flow)        +0.046    0         -0.011     n/r       0      6.363      release_1_2.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run
