@@ -27,13 +27,6 @@ global_route -start_incremental
 if {[worst_slack -max] < $::env(ECO_TEST_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_TEST_SETUP_MARGIN) -skip_last_gasp
 }
-
-# Slew and load of nets that only the test modes time, such as the scan outputs behind their
-# test_mode gates, which the functional rounds see as constant: on run 41's layout the port buffer of
-# scan_out[7] drove 603.7 fF against its limit of 600 fF in shift and capture.
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
-    repair_design
-}
 report_state shift_repaired
 
 # Scan data hold: each scan data input that meets hold in shift mode by less than the hold margin
