@@ -29,7 +29,7 @@ CTS_FILES = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(SDC_
 ROUTE_FILES = flow/config.mk flow/routing_layers.tcl flow/global_route_report.tcl flow/detailed_route_report.tcl \
     flow/decap.tcl flow/decap_regions.tcl tools/tools.mk tools/clock_trunk_layers.tcl
 ECO_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/extract.tcl flow/eco_test_modes.tcl flow/eco.tcl \
-    flow/eco_electrical.tcl tools/tools.mk $(SDC_FILES)
+    flow/eco_electrical.tcl flow/eco_test_electrical.tcl tools/tools.mk $(SDC_FILES)
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(THREADS)
@@ -105,8 +105,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish do-gds
 
 # The ECO rounds read the final routed database: the test modes' round first, two functional rounds,
-# the second repairing what the first left on the routed extraction, and a last step for slew and load
-# alone. The result is the routed stage of their own variant, which then gets the same final report
+# the second repairing what the first left on the routed extraction, a step for slew and load alone,
+# and a last one for load in shift mode. The result is the routed stage of their own variant, which then gets the same final report
 # and GDS merge as the stock flow.
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco
 	mkdir -p $(ECO_RESULTS)
@@ -117,7 +117,9 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco
 	$(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_ROUND_START=5_eco_1.odb \
 	    ECO_ROUND_RESULT=5_eco_2 ECO_ROUND_NAME=5_eco_2 RUN_LOG_NAME_STEM=5_eco_2 run
 	$(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl ECO_ROUND_START=5_eco_2.odb \
-	    RUN_LOG_NAME_STEM=5_eco_electrical run
+	    ECO_ROUND_RESULT=5_eco_electrical RUN_LOG_NAME_STEM=5_eco_electrical run
+	$(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_test_electrical.tcl ECO_ROUND_START=5_eco_electrical.odb \
+	    RUN_LOG_NAME_STEM=5_eco_test_electrical run
 	$(FLOW) FLOW_VARIANT=eco do-finish do-gds
 
 # layout picture for the README

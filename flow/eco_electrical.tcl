@@ -24,5 +24,6 @@ global_connect
 extract $::env(RESULTS_DIR)/5_eco_electrical.spef
 report_state after
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_eco_electrical.rpt
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+set round_result [expr {[info exists ::env(ECO_ROUND_RESULT)] ? $::env(ECO_ROUND_RESULT) : "5_route"}]
+orfs_write_db $::env(RESULTS_DIR)/$round_result.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$round_result.sdc
