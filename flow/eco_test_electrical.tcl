@@ -28,7 +28,11 @@ foreach line [split $report \n] {
     set larger [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
     if {$larger eq "NULL"} continue
     puts "eco: $name from sg13g2_buf_$size to [$larger getName]"
+    # the scan port buffers are kept from repair, so their mark is lifted for the swap alone
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster $larger
+    $inst setDoNotTouch $kept
     incr resized
 }
 puts "eco: $resized buffers resized for load in shift mode"
