@@ -222,5 +222,5 @@ handoff-spef-check-case: $(HANDOFF_SPEF_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF)/h
 INTEGRATION_LAYOUT ?= $(error name the run and commit that built the views: INTEGRATION_LAYOUT="run N, commit C")
 .PHONY: integration-tables
 integration-tables:
-	python3 scripts/integration_tables.py --views views --chains $(LAYOUT_RESULTS)/scan_chains.txt \
+	python3 scripts/integration_tables.py --views views --chains $(SCAN_CHAIN_MAP) \
 	    --output doc/integration_tables.rst --layout "$(INTEGRATION_LAYOUT)"

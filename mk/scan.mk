@@ -2,7 +2,7 @@ include tools/scan_sim.mk
 
 SCAN_DIR = $(BUILD)/scan
 SCAN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
-SCAN_CHAIN_MAP ?= $(LAYOUT_RESULTS)/scan_chains.txt
+SCAN_CHAIN_MAP ?= $(RESULTS)/scan_chains.txt
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 MACRO_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
