@@ -23,8 +23,9 @@ with ``--record``, and runs 33 and 34 the release runs of release 1.1 from
 clean clones of commits b34bc0c and 7a3ad74, and run 35 sign-off's DRC alone
 with the kit's extra rules on release 1.1's layout. Runs 36 to 41 are the base
 flow with its ECO rounds on release 1.1's RTL (36, 37) and on release 1.2's
-(38 to 41), whose figures are the flow's own after its last ECO round, and run
-42 the whole sign-off run on the layout of run 41. Their WNS is the worst over
+(38 to 43), whose figures are the flow's own after its last ECO round (run 42
+stopped in its second functional round, with that round's repaired figures),
+and run 44 the whole sign-off run on the layout of run 43. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -73,6 +74,8 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 39   2026-12-26  3       ECO (base flow)        -0.149    -0.764    -0.039     n/r       0      6.363      release_1_2.rst
 40   2026-12-26  3       ECO (base flow)        -0.181    -5.922    +0.022     n/r       0      6.363      release_1_2.rst
 41   2026-12-26  3       ECO (base flow)        +0.046    0         -0.011     n/r       0      6.363      release_1_2.rst
+42   2026-12-26  3       ECO (stopped)          -0.210    -0.360    +0.018     n/r       n/r    6.363      release_1_2.rst
+43   2026-12-26  3       ECO (base flow)        +0.046    0         +0.003     n/r       0      6.363      release_1_2.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run

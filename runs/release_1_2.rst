@@ -4,7 +4,7 @@ Release 1.2: eight RTL mends and a new layout
 Release 1.2 mends eight faults of release 1.1's RTL (commit f63973f) and lays
 the block out anew with the base flow and its ECO rounds, at the outline fixed
 at RTL freeze. This record gives the mends and their tests, the layout runs 36
-to 40 and the sign-off that followed.
+to 43 and the sign-off run 44 on the last of them.
 
 Mends and their tests
 ---------------------
@@ -98,6 +98,25 @@ rerouting showed there: a round whose only change was buffer insertion found
 no net to route, since the insertion had already removed the wires, and
 skipped detailed routing. Every net at a changed cell is now routed again.
 
+A scan output's load
+--------------------
+
+Sign-off's slack check on run 41's layout passed in every mode (setup
++0.290 ns, hold +0.052 ns), and its electrical check failed one pin::
+
+    fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst scan_out_buffer_7/X 603.7 fF (at most 600)
+
+The port buffer of scan_out[7] sits at the chain's last register and drives the
+wire to the north edge. The scan outputs pass their test_mode gates, which the
+functional rounds see as constant, so no round repairs them. An electrical
+repair in shift mode inside the test modes' round (run 42) buffered nets that
+the functional mode shares, and the functional rounds then ended at
+-0.210 ns, so that change was taken back. The flow now ends with a step on the
+routed layout that gives each buffer over its load limit in shift mode the next
+larger size and reroutes only its nets (run 43: scan_out_buffer_7 to
+sg13g2_buf_4 and one repair buffer to sg13g2_buf_2). Runs 41 and 43 are the
+same up to that step, since the flow repeats exactly at its thread count.
+
 Runs
 ----
 
@@ -114,9 +133,17 @@ run  layout                                       die (um)   WNS (ns)  hold (ns)
      data hold, two functional rounds
 41   all 864 SRAM read registers at their pins    1803.06    +0.046    +0.031     +0.296,     0
                                                                                   hold -0.011
+42   a shift-mode electrical repair in the test   1803.06    -0.210    +0.023     +0.454,     n/r
+     modes' round (stopped in the second                                          hold +0.018
+     functional round)
+43   run 41 and the last step for load in shift   1803.06    +0.046    +0.031     +0.944,     0
+     mode                                                                         hold +0.003
 ===  ===========================================  =========  ========  =========  ==========  ======
 
 Die heights are given at the width of 3528.80 um that every run had. WNS and
-hold are the flow's own figures on the functional mode after the last ECO
-round, and shift the setup slack of the shift mode after the test modes'
-round, all on the flow's extraction, which is not sign-off's.
+hold are the flow's own figures on the functional mode after the last
+functional round, and shift the setup (and hold) slack of the shift mode after
+the test modes' round, in run 43 after its last step, all on the flow's
+extraction, which is not sign-off's. Run 42 was stopped once its second
+functional round had repaired no better than -0.210 ns, and its figures are
+that repair's, before routing.
