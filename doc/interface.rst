@@ -165,10 +165,10 @@ Slice ``s`` has the same seven counters at ``0x100 + 0x20 * s``. Counters
 wrap and are cleared by reset and by ``CTRL.CLEAR``. The first six are 32 bits,
 and ``OVERRUNS`` is 16 bits, read with zeros above. Each pixel counts once
 per picture (``W x H`` per picture and slice decoder), and a line counts when
-its last pixel is written. Decode cycles
-count from each picture's first reconstructed pixel of the slice decoder to its
-last, both included, and output waits count the cycles within that span in
-which the decoder waits for the output to release a write line.
+its last pixel is written. Decode cycles count from each picture's first
+reconstructed pixel of the slice decoder to its last, both included, and
+output waits count the cycles within that span in which the decoder waits for
+the output to release a write line.
 
 A picture uses the parameter set that was armed when its ``link_first`` word
 was taken at the port, however long the word then waits in the input queue.
@@ -179,7 +179,9 @@ while a ``link_first`` waits in the queue for ENABLE. BUSY falls, and
 PICTURE_DONE is raised, when every slice decoder has written the picture's
 last line and stepped its ring until that line holds the output role, so that
 at most that line and the output FIFO's contents remain to be shown on each
-stripe. The reset values describe a 960 by 1,440 picture at 8 bits per
+stripe.
+
+The reset values describe a 960 by 1,440 picture at 8 bits per
 pixel and 8 bits per component with slices of 8 lines, and rate thresholds
 that suit that format (specification, "Rate control"). The error counter
 counts chunks with ``link_error`` on a word, including one that ends in a
