@@ -147,3 +147,38 @@ the test modes' round, in run 43 after its last step, all on the flow's
 extraction, which is not sign-off's. Run 42 was stopped once its second
 functional round had repaired no better than -0.210 ns, and its figures are
 that repair's, before routing.
+
+Run 44: sign-off on run 43's layout
+-----------------------------------
+
+The whole sign-off ran on run 43's layout in a second working tree of the
+repository beside the locked limits, at commit 8e12285, with ``--record``::
+
+    PASS  slack        84 of 84 items passed, 2367 s
+    PASS  electrical   37 of 37 items passed, 2358 s
+    PASS  mutants      2 of 2 items passed, 3094 s
+    SIGNOFF PASS hawkfish_dsc: 30 passed; not applicable: frozen, levels, faults, record
+
+=========================  ==================  ==================
+figure                     release 1.1 (32)    release 1.2 (44)
+=========================  ==================  ==================
+setup, slow (func)         +0.027 ns           +0.290 ns
+setup, shift and capture   +1.375 ns           +1.018 ns
+hold, fast                 +0.048 ns           +0.052 ns
+cells at synthesis         122,393             134,932
+cell area                  2.41 mm2            2.69 mm2
+power (workload)           167.95 mW           187.89 mW
+static drop VDD / VSS      1.15% / 1.22%       1.26% / 1.33%
+wire length                11.42 m             14.78 m
+mutant survivors           2                   4
+=========================  ==================  ==================
+
+The worst setup path of the functional mode is the core reset's recovery at a
+rate-buffer input register of slice 2 (+0.290 ns), and the worst data path a
+size register of slice 1's entropy stage (+0.296 ns). The trst_n recovery path
+to the tdo register, which the TAP's fence mended, has +1.018 ns in shift and
+capture, and the scan output's load is within its limit. The four mutant
+survivors are those that tb/README.rst explains; the one in the FIFO read
+side's open condition is killed by the resets run's pixel reset with the core
+clock stopped.
+
