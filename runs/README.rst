@@ -76,6 +76,7 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 41   2026-12-26  3       ECO (base flow)        +0.046    0         -0.011     n/r       0      6.363      release_1_2.rst
 42   2026-12-26  3       ECO (stopped)          -0.210    -0.360    +0.018     n/r       n/r    6.363      release_1_2.rst
 43   2026-12-26  3       ECO (base flow)        +0.046    0         +0.003     n/r       0      6.363      release_1_2.rst
+44   2026-12-26  3       sign-off (PASS)        +0.290    0         +0.052     143       0      6.363      release_1_2.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run
@@ -84,7 +85,8 @@ figures of the exceptions check. Run 22 was recorded in a working copy of the
 branch ``global-route-straps`` and its record never reached main. Run 23
 renewed every figure, and the release runs 24 and 26 compared against it and
 passed. Run 32, on release 1.1's layout, renewed every figure and added the
-bench's liveness share.
+bench's liveness share. Run 44, on release 1.2's layout, renewed every
+figure.
 
 ``timing_release_1_0.rst`` lists the 10 worst hold and setup endpoints of
 each mode on the release layout, and ``timing_and_ir_run21.rst`` those of the
