@@ -209,10 +209,11 @@ corners of the core and its centre, where the chip's TopMetal2 grid must
 connect. The static drop limit of the block is 1.6% of the supply at its own
 workload's power, which is 2% at 1.25 times the heavier load. The chip's own
 grid drop comes on top of this. The block's own share, with the chip's
-grid taken as ideal at the five taps: 1.15% on VDD and 1.22% on VSS at the
-functional workload's 167.95 mW, and 1.19% and 1.19% at the shift workload's
-155.2 mW (sign-off run 32 on release 1.1's layout, and ``make shift-ir`` on
-it), against the block's limit of 1.6%. The supply taps' places are in the integration tables.
+grid taken as ideal at the five taps: 1.26% on VDD and 1.33% on VSS at the
+functional workload's 187.89 mW, and 1.28% and 1.35% at the shift workload's
+178.63 mW (sign-off run 44 on release 1.2's layout, and ``make shift-ir`` on
+it), against the block's limit of 1.6%. The supply taps' places are in the
+integration tables.
 
 Each tap carries 25 to 68 mA of the functional workload's current at 1.25
 times the load. ``make current-density`` holds every grid segment and via
