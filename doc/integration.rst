@@ -215,16 +215,15 @@ functional workload's 187.89 mW, and 1.28% and 1.35% at the shift workload's
 it), against the block's limit of 1.6%. The supply taps' places are in the
 integration tables.
 
-Each tap carries 25 to 68 mA of the functional workload's current at 1.25
-times the load. ``make current-density`` holds every grid segment and via
-array of both rails to the technology LEF's current density limits at that
-load. On release 1.1's layout the worst TopMetal1 tap is at 40% of its
-limit, the TopVia1 arrays under the taps at 32%, the via stacks under the
-centre taps at 24% and the SRAM supply pins' Metal4 at 42%. The highest figures
-of the grid itself are 94% on a VSS Metal1 rail at the south-east VSS tap
-(92% on release 1.0.1) and 91% on the VSS ring's Metal5 beside the north-east
-VSS tap, where 9.1 mA at 1.25 times the load runs from that tap's arrays to
-the first TopMetal1 strap. The grid solver gives each cell supply pin a node of its own, tied to
+``make current-density`` holds every grid segment and via array of both rails
+to the technology LEF's current density limits at 1.25 times the load. On
+release 1.2's layout (run 44's currents, 187.89 mW) the worst TopMetal1 tap is
+at 45% of its limit and the TopVia1 arrays under the taps at 36%, but the check
+fails: VSS Metal1 segments at cell pin fingers between the centre VSS tap and
+the clock leaf buffers beside it reach 112.2% in the functional workload and
+121.9% in shift, and the VSS ring's Metal5 beside the north-east VSS tap
+100.7%. The miss stands in ``signoff/pending``; the grid is release 1.1's,
+which carried 167.95 mW. The grid solver gives each cell supply pin a node of its own, tied to
 every shape of the pin, and writes no current for those ties, so where two
 cells' pin fingers overlap across a rail its Metal1 segments carry a row
 current (up to 122% there) that leaves its nodes out of balance. Those

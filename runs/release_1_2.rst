@@ -120,25 +120,25 @@ same up to that step, since the flow repeats exactly at its thread count.
 Runs
 ----
 
-===  ===========================================  =========  ========  =========  ==========  ======
-run  layout                                       die (um)   WNS (ns)  hold (ns)  shift (ns)  DRC
-===  ===========================================  =========  ========  =========  ==========  ======
-36   base flow, release 1.1 RTL, 62%              1806.84    -0.147    +0.033     -0.847      0
-37   the same with the TAP's registers fenced     1806.84    -0.100    +0.019     -0.773,     0
+===  ===========================================  =========  ========  =========  ===========  ======
+run  layout                                       die (um)   WNS (ns)  hold (ns)  shift (ns)   DRC
+===  ===========================================  =========  ========  =========  ===========  ======
+36   base flow, release 1.1 RTL, 62%              1806.84    -0.147    +0.033     -0.847       0
+37   the same with the TAP's registers fenced     1806.84    -0.100    +0.019     -0.773,      0
                                                                                   hold -0.836
-38   release 1.2 RTL, 62%, TAP fence              1916.46    -0.114    +0.061     -0.854      0
-39   release 1.2 RTL, frozen outline (68.6%),     1803.06    -0.149    +0.035     +0.245,     0
+38   release 1.2 RTL, 62%, TAP fence              1916.46    -0.114    +0.061     -0.854       0
+39   release 1.2 RTL, frozen outline (68.6%),     1803.06    -0.149    +0.035     +0.245,      0
      bypass in the fence                                                          hold -0.039
-40   312 SRAM read registers at their pins, scan  1803.06    -0.181    +0.022     +0.871      0
+40   312 SRAM read registers at their pins, scan  1803.06    -0.181    +0.022     +0.871       0
      data hold, two functional rounds
-41   all 864 SRAM read registers at their pins    1803.06    +0.046    +0.031     +0.296,     0
+41   all 864 SRAM read registers at their pins    1803.06    +0.046    +0.031     +0.296,      0
                                                                                   hold -0.011
-42   a shift-mode electrical repair in the test   1803.06    -0.210    +0.023     +0.454,     n/r
+42   a shift-mode electrical repair in the test   1803.06    -0.210    +0.023     +0.454,      n/r
      modes' round (stopped in the second                                          hold +0.018
      functional round)
-43   run 41 and the last step for load in shift   1803.06    +0.046    +0.031     +0.944,     0
+43   run 41 and the last step for load in shift   1803.06    +0.046    +0.031     +0.944,      0
      mode                                                                         hold +0.003
-===  ===========================================  =========  ========  =========  ==========  ======
+===  ===========================================  =========  ========  =========  ===========  ======
 
 Die heights are given at the width of 3528.80 um that every run had. WNS and
 hold are the flow's own figures on the functional mode after the last
