@@ -182,3 +182,14 @@ survivors are those that tb/README.rst explains; the one in the FIFO read
 side's open condition is killed by the resets run's pixel reset with the core
 clock stopped.
 
+The project's own checks on the same layout passed but for the supply current
+density (``make current-density``: VSS Metal1 at 121.9% of the technology
+LEF's limit in shift and 112.2% in the functional workload, the VSS Metal5 ring
+at 100.7%), which ``signoff/pending`` lists, and the floorplan check's
+utilization row (70.1%), listed there too. ``make handoff`` ran beside the
+sign-off in 69 minutes and ended with exit 0::
+
+    ABSTRACT PASS: 255 ports, 510 checks within 2% of their clock periods
+    ROUTE PASS: 301 block pins reached, 450 nets routed, no DRC marker from the router or the check of the top, no top wiring over the block below TopMetal2 (0.0 um on it)
+    BAND PASS: no marker outside the block or within 28.0 um of its edge (5129 at the cut 30.0 um inside); 301 nets reach their drawn block pins, none touches another
+
