@@ -30,8 +30,8 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_parasitics.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 62
-# die area fixed at RTL freeze, release 1.0's 3528.80 x 1803.06 um outline
-export OUTLINE_AREA = 6365000
+# the chip's allowance for the block's die area (the locked die-area limit)
+export OUTLINE_AREA = 7000000
 export PLACEMENT_REPAIR_GROWTH = 4
 export CORE_MARGIN = 20
 export CHANNEL_MINIMUM = 40

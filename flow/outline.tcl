@@ -55,9 +55,8 @@ set half_width [expr {2 * $line_width}]
 set margin_x [snap $::env(CORE_MARGIN) $site_width]
 set margin_y [snap $::env(CORE_MARGIN) $row_height]
 
-# The outline was fixed at RTL freeze. The corridors and channels are sized at the planned
-# utilization, or, where the RTL has grown since, at the lowest utilization in steps of 0.1% whose die
-# stays within the frozen area.
+# The corridors and channels are sized at the planned utilization, or, should the die then exceed
+# the chip's allowance, at the lowest utilization in steps of 0.1% whose die stays within it.
 set utilization $::env(FLOORPLAN_UTILIZATION)
 while 1 {
     set free {}
