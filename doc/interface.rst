@@ -178,8 +178,8 @@ OVERRUN clear, BUSY rises and C shows the picture's chunk length. BUSY reads 0
 while a ``link_first`` waits in the queue for ENABLE. BUSY falls, and
 PICTURE_DONE is raised, when every slice decoder has written the picture's
 last line and stepped its ring until that line holds the output role, so that
-at most that line and the output FIFO's contents remain to be shown on each
-stripe.
+at most that line, the output FIFO's 16 pixels and the pixel at the port
+remain to be shown on each stripe.
 
 The reset values describe a 960 by 1,440 picture at 8 bits per
 pixel and 8 bits per component with slices of 8 lines, and rate thresholds

@@ -443,9 +443,9 @@ whose ``link_first`` word is taken with every earlier picture shown, its source
 never holding the link and the pixel stream never held, stripe ``s`` shows its
 first pixel (``pix_first``) no earlier than ``3 * W`` core cycles and no later
 than ``3 * W + (s + 1) * C + 96`` core cycles plus 8 pixel clock cycles after
-the ``link_first`` word is taken. A picture of one or two lines shows its line
-0 after the drain steps, earlier than ``3 * W``, and a failed chunk or an
-overrun in the first lines can delay the first pixel beyond the upper bound.
+the ``link_first`` word is taken. A picture of one or two lines has no lower
+bound and meets the same upper bound. A failed chunk or an overrun in the first
+lines can delay the first pixel beyond the upper bound.
 
 Every picture ends. For a picture that the link frames correctly (chunk errors
 and overruns allowed, no length error), with no reset during it and the pixel
