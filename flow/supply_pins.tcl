@@ -24,7 +24,10 @@ foreach {name type} {VDD POWER VSS GROUND} {
     set centre [lindex [lsort -command [list apply {{x a b} {
         expr {abs(([$a xMin] + [$a xMax]) / 2 - $x) - abs(([$b xMin] + [$b xMax]) / 2 - $x)}
     }} $middle_x] [lrange $straps 1 end-1]] 0]
-    set half [expr {([$centre xMax] - [$centre xMin]) / 2}]
+    # The centre tap runs 15.12 um along its strap, so that it always holds one of the grid solver's
+    # nodes, which lie up to 10 um apart on TopMetal1. A square tap between two nodes was left without
+    # a supply by the solver, with no error.
+    set half [expr {round(7.56 * [$block getDbUnitsPerMicron])}]
     lappend taps [list [$centre xMin] [expr {$middle_y - $half}] [$centre xMax] [expr {$middle_y + $half}]]
 
     set terminal [odb::dbBTerm_create $net $name]
