@@ -38,8 +38,8 @@ mode = "func"
 from_ns = "full_rate_start_ns"
 to_ns = "full_rate_end_ns"
 # the chip's TopMetal2 grid feeds each rail at the four core corners and the centre
-sources.VDD = [["TopMetal1", 15.66, 18.18], ["TopMetal1", 15.66, 1784.88], ["TopMetal1", 3512.82, 18.18], ["TopMetal1", 3512.82, 1784.88], ["TopMetal1", 1796.76, 901.53]]
-sources.VSS = [["TopMetal1", 8.66, 11.18], ["TopMetal1", 8.66, 1791.88], ["TopMetal1", 3519.82, 11.18], ["TopMetal1", 3519.82, 1791.88], ["TopMetal1", 1758.96, 901.53]]
+sources.VDD = [["TopMetal1", 15.66, 16.18], ["TopMetal1", 15.66, 1900.28], ["TopMetal1", 3512.82, 16.18], ["TopMetal1", 3512.82, 1900.28], ["TopMetal1", 1796.76, 958.23]]
+sources.VSS = [["TopMetal1", 8.66, 7.18], ["TopMetal1", 8.66, 1909.28], ["TopMetal1", 3519.82, 7.18], ["TopMetal1", 3519.82, 1909.28], ["TopMetal1", 1758.96, 958.23]]
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
