@@ -47,5 +47,6 @@ signoff: eco abstract-views
 signoff-own:
 	scripts/ci_steps.sh scan-shift scan-shift-case reset-state reset-state-netlist clock-tree clock-tree-case \
 	    scan-stitch-case equivalence-final equivalence-fault check-floorplan check-floorplan-case shift-ir shift-ir-case \
+	    current-density current-density-case current-density-balance-case \
 	    decap-report decap-report-case mbist-fault mbist-fault-netlist mbist-fault-case overrun-checks overrun-register-rows \
 	    picture-start-checks picture-liveness full-rate reset-crossing bench-netlist

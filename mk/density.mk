@@ -62,8 +62,10 @@ current-density: $(SHIFT_IR_CURRENTS)
 # The functional currents against two bad inputs, after a reference run on the good ones. A copy of
 # the technology LEF whose TopVia1 limit is nine tenths of the worst TopVia1 array's current per cut
 # must fail on TopVia1 arrays. A copy of the VSS voltages whose sample nearest the west via stack of
-# the worst segment judged on its rail's figure is 20 mV higher gives that rail a figure above the
-# solver's, so the segment falls back to the solver's figure and the check must fail on VSS Metal1.
+# the VSS segment with the highest solver's figure among those judged on their rail's figure is
+# 20 mV higher gives that rail a figure above the solver's, so the segment falls back to the solver's
+# figure. Against a Metal1 limit just under that figure, the planted voltages must put more VSS Metal1
+# segments over it than the good ones do.
 current-density-case:
 	@test -f $(DENSITY_SIGNOFF)/ir/VDD.current.csv || { echo "no sign-off currents in $(DENSITY_SIGNOFF)/ir"; exit 1; }
 	@rm -rf $(DENSITY_DIR)/case
@@ -81,9 +83,11 @@ current-density-case:
 	    [ $$(diff $(DENSITY_TECH_LEF) $(DENSITY_DIR)/case/limits.lef | grep -c "^>") -eq 1 ] || \
 	        { echo "the copy of the limits does not differ in exactly one line"; exit 1; }; \
 	    echo "TopVia1 limited to $$tight mA/cut, nine tenths of the worst array's $$worst mA/cut"
-	@rail=$$(sed -n 's|^DENSITY SECOND VSS Metal1 .* rail at y \([0-9.]*\) between its via stacks at x \([0-9.]*\) and .*|\1 \2|p' \
-	    $(DENSITY_DIR)/case/reference.log | head -1); \
-	    test -n "$$rail" || { echo "the reference run judged no VSS segment over 90 % on its rail's figure"; exit 1; }; \
+	@second=$$(grep -m1 "^DENSITY SECOND VSS Metal1 " $(DENSITY_DIR)/case/reference.log); \
+	    test -n "$$second" || { echo "the reference run judged no VSS Metal1 segment on its rail's figure"; exit 1; }; \
+	    rail=$$(echo "$$second" | sed -n 's|.* rail at y \([0-9.]*\) between its via stacks at x \([0-9.]*\) and .*|\1 \2|p'); \
+	    percent=$$(echo "$$second" | sed -n "s|.* because the solver's .* (\([0-9.]*\) %) leaves .*|\1|p"); \
+	    test -n "$$rail" && test -n "$$percent" || { echo "unparsed line: $$second"; exit 1; }; \
 	    set -- $$rail; \
 	    awk -F, -v OFS=, -v y=$$1 -v x=$$2 'NR == FNR { if (FNR > 1 && ($$5 - y) ^ 2 <= 2.25 && (best == "" || ($$4 - x) ^ 2 < distance)) \
 	        { best = FNR; distance = ($$4 - x) ^ 2 } next } FNR == best { $$6 = sprintf("%.6f", $$6 + 0.02) } { print }' \
@@ -92,15 +96,24 @@ current-density-case:
 	        { echo "the copy of the VSS voltages does not differ in exactly one line"; exit 1; }; \
 	    for file in VDD.current.csv VDD.voltage.csv VSS.current.csv; do ln -sf $(DENSITY_SIGNOFF)/ir/$$file $(DENSITY_DIR)/case/planted/$$file; done; \
 	    echo "VSS voltage raised by 20 mV at $$(diff $(DENSITY_SIGNOFF)/ir/VSS.voltage.csv $(DENSITY_DIR)/case/planted/VSS.voltage.csv | \
-	        sed -n 's|^> \([^,]*\),[^,]*,[^,]*,\([^,]*\),\([^,]*\),.*|\1 (\2, \3)|p'), the sample nearest the via stack at x $$2 on the rail at y $$1"
+	        sed -n 's|^> \([^,]*\),[^,]*,[^,]*,\([^,]*\),\([^,]*\),.*|\1 (\2, \3)|p'), the sample nearest the via stack at x $$2 on the rail at y $$1"; \
+	    awk -v scale=$$(awk -v percent=$$percent 'BEGIN { printf "%.4f", percent < 100 ? 0.98 * percent / 100 : 1 }') \
+	        '$$1 == "LAYER" && NF == 2 { inside = $$2 == "Metal1" } \
+	        inside && $$1 == "DCCURRENTDENSITY" { $$3 = sprintf("%.4f", $$3 * scale) } { print }' \
+	        $(DENSITY_TECH_LEF) > $(DENSITY_DIR)/case/rail_limits.lef; \
+	    [ $$(diff $(DENSITY_TECH_LEF) $(DENSITY_DIR)/case/rail_limits.lef | grep -c "^>") -le 1 ] || \
+	        { echo "the copy of the limits differs in more than one line"; exit 1; }; \
+	    echo "Metal1 limited to $$(awk '$$1 == "LAYER" && NF == 2 { inside = $$2 == "Metal1" } inside && $$1 == "DCCURRENTDENSITY" { print $$3 }' \
+	        $(DENSITY_DIR)/case/rail_limits.lef) mA/um, under that segment's solver figure of $$percent %"
 	@mkdir -p $(DENSITY_DIR)/case/rails
 	@( if $(call density_check,functional,$(DENSITY_SIGNOFF)/ir,$(DENSITY_DIR)/case/limits.lef,$(DENSITY_DIR)/case/rails.csv,$(DENSITY_DIR)/case/density.log); \
 	    then echo "the density check passed a TopVia1 limit below the worst array"; exit 1; fi ) & limits=$$!; \
+	    ( $(call density_check,functional,$(DENSITY_SIGNOFF)/ir,$(DENSITY_DIR)/case/rail_limits.lef,$(DENSITY_DIR)/case/rails.csv,$(DENSITY_DIR)/case/control.log) || true ) & control=$$!; \
 	    ( $(call density_balance,functional,$(DENSITY_DIR)/case/planted,$(DENSITY_SIGNOFF)/power/instances.tsv,$(DENSITY_DIR)/case/rails) || \
 	        { echo "the balance of the planted voltages failed:"; grep "^BALANCE FAIL" $(DENSITY_DIR)/case/rails/balance.log; exit 1; }; \
-	    if $(call density_check,functional,$(DENSITY_DIR)/case/planted,$(DENSITY_TECH_LEF),$(DENSITY_DIR)/case/rails/rails.csv,$(DENSITY_DIR)/case/rails/density.log); \
+	    if $(call density_check,functional,$(DENSITY_DIR)/case/planted,$(DENSITY_DIR)/case/rail_limits.lef,$(DENSITY_DIR)/case/rails/rails.csv,$(DENSITY_DIR)/case/rails/density.log); \
 	    then echo "the density check passed a rail figure above the solver's"; exit 1; fi ) & rails=$$!; \
-	    wait $$limits; limits_status=$$?; wait $$rails; rails_status=$$?; \
+	    wait $$limits; limits_status=$$?; wait $$control; wait $$rails; rails_status=$$?; \
 	    [ $$limits_status -eq 0 ] && [ $$rails_status -eq 0 ]
 	@grep -q "^DENSITY limits from limits.lef: .*TopVia1 0\.[0-9]* mA/cut" $(DENSITY_DIR)/case/density.log && \
 	    grep -q "^DENSITY OVER V[DS][DS] TopVia1 " $(DENSITY_DIR)/case/density.log && \
@@ -108,10 +121,14 @@ current-density-case:
 	    { echo "the density check failed for another reason:"; grep "^DENSITY FAIL" $(DENSITY_DIR)/case/density.log; exit 1; }
 	@grep -h "^DENSITY OVER V[DS][DS] TopVia1 \|^DENSITY FAIL" $(DENSITY_DIR)/case/density.log
 	@echo "the density check refused the TopVia1 arrays over the tightened limit"
-	@grep -q "^DENSITY OVER VSS Metal1 " $(DENSITY_DIR)/case/rails/density.log && \
-	    grep -q "^DENSITY FAIL: .* over their limit (.*VSS Metal1 [0-9]" $(DENSITY_DIR)/case/rails/density.log || \
+	@grep -q "^DENSITY \(PASS\|FAIL\)" $(DENSITY_DIR)/case/control.log || \
+	    { echo "the control run on the good voltages gave no verdict:"; tail -3 $(DENSITY_DIR)/case/control.log; exit 1; }; \
+	    control=$$(sed -n 's|^DENSITY FAIL: .* over their limit (.*VSS Metal1 \([0-9]*\).*|\1|p' $(DENSITY_DIR)/case/control.log); \
+	    planted=$$(sed -n 's|^DENSITY FAIL: .* over their limit (.*VSS Metal1 \([0-9]*\).*|\1|p' $(DENSITY_DIR)/case/rails/density.log); \
+	    echo "VSS Metal1 segments over the tightened limit: $${control:-0} on the good voltages, $${planted:-0} on the planted ones"; \
+	    [ "$${planted:-0}" -gt "$${control:-0}" ] || \
 	    { echo "the density check failed for another reason:"; grep "^DENSITY FAIL" $(DENSITY_DIR)/case/rails/density.log; exit 1; }
-	@grep -h "^DENSITY VSS at nodes out of balance\|^DENSITY OVER VSS Metal1 \|^DENSITY FAIL" $(DENSITY_DIR)/case/rails/density.log
+	@grep -h "^DENSITY VSS at nodes out of balance\|^DENSITY FAIL" $(DENSITY_DIR)/case/rails/density.log
 	@echo "the density check refused the VSS Metal1 segments whose rail figure the planted voltage raised above the solver's"
 
 # A copy of the VSS currents whose largest Metal5 current is one tenth higher: both nodes of that

@@ -417,7 +417,7 @@ proc read_currents {rail file} {
                         [expr {round($rail_width * $units)}] [lindex $record 5] [lindex $record 6] $owner \
                         [list $fraction $current $width $imbalance $rail_y $west $east $rail_edges]]
                     incr judged_on_rail($rail)
-                    if {$fraction > 0.9} { lappend relieved [concat $record $rail] }
+                    lappend relieved [concat $record $rail]
                 } else {
                     lset record 8 [list [expr {$figure * 1e3 * $load}] $imbalance]
                     incr judged_on_solver($rail)
@@ -579,8 +579,11 @@ foreach rail {VDD VSS} {
 
 # verdict
 set relieved [lsort -real -decreasing -index {8 0} $relieved]
-foreach record [lrange $relieved 0 49] { puts "DENSITY SECOND [lindex $record end] [lindex $record 2] [describe $record]" }
-if {[llength $relieved] > 50} { puts "DENSITY SECOND and [expr {[llength $relieved] - 50}] more" }
+foreach rail {VDD VSS} {
+    set listed [lsearch -all -inline -exact -index end $relieved $rail]
+    foreach record [lrange $listed 0 24] { puts "DENSITY SECOND $rail [lindex $record 2] [describe $record]" }
+    if {[llength $listed] > 25} { puts "DENSITY SECOND $rail and [expr {[llength $listed] - 25}] more" }
+}
 set near [lsort -real -decreasing -index 0 $near]
 foreach record [lrange $near 0 49] { puts "DENSITY NEAR [lindex $record end] [lindex $record 2] [describe $record]" }
 if {[llength $near] > 50} { puts "DENSITY NEAR and [expr {[llength $near] - 50}] more" }
