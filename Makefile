@@ -14,8 +14,9 @@ STAMPS = $(BUILD)/stamps
 NETLIST = $(SYNTH_DIR)/hawkfish_dsc.v
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/eco
-# the layout that the checks and views read: the base flow with its two ECO rounds (make eco)
-LAYOUT_RESULTS = $(ECO_RESULTS)
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hawkfish_dsc/final
+# the layout that the checks and views read: the base flow, its ECO rounds and the last step (make eco)
+LAYOUT_RESULTS = $(FINAL_RESULTS)
 PLACED_DEF = $(FLOW_WORK)/hawkfish_dsc_placed.def
 
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
@@ -28,6 +29,8 @@ PLACE_FILES = flow/config.mk flow/placement.tcl flow/cell_regions.tcl flow/first
 CTS_FILES = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(SDC_FILES)
 ROUTE_FILES = flow/config.mk flow/routing_layers.tcl flow/global_route_report.tcl flow/detailed_route_report.tcl \
     flow/decap.tcl flow/decap_regions.tcl tools/tools.mk tools/clock_trunk_layers.tcl
+FINAL_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/extract.tcl flow/eco_constant_slew.tcl tools/tools.mk \
+    $(SDC_FILES)
 ECO_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/extract.tcl flow/eco_test_modes.tcl flow/eco.tcl \
     flow/eco_electrical.tcl flow/eco_test_electrical.tcl tools/tools.mk $(SDC_FILES)
 
@@ -44,7 +47,7 @@ place: $(PLACED_DEF)
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 gds: $(RESULTS)/6_final.gds
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(FINAL_RESULTS)/6_final.gds
 picture: doc/layout.png
 
 # A stamp holds the digest of its inputs' content and is rewritten only when that changes, so a
@@ -72,6 +75,9 @@ $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 
 $(STAMPS)/eco: $(RESULTS)/6_final.gds FORCE
 	$(call update_stamp,$(RESULTS)/6_final.odb $(ECO_FILES),$(OPENROAD_EXE) -version)
+
+$(STAMPS)/final: $(ECO_RESULTS)/6_final.gds FORCE
+	$(call update_stamp,$(ECO_RESULTS)/6_final.odb $(FINAL_FILES),$(OPENROAD_EXE) -version)
 
 # synthesis
 $(NETLIST): $(STAMPS)/synth
@@ -121,6 +127,14 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco
 	$(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_test_electrical.tcl ECO_ROUND_START=5_eco_electrical.odb \
 	    RUN_LOG_NAME_STEM=5_eco_test_electrical run
 	$(FLOW) FLOW_VARIANT=eco do-finish do-gds
+
+# The last step, on the ECO rounds' final layout, sizes the test_mode tree for slew, which every
+# mode's case analysis hides from the rounds, and gets the same final report and GDS merge.
+$(FINAL_RESULTS)/6_final.gds: $(STAMPS)/final
+	mkdir -p $(FINAL_RESULTS)
+	$(FLOW) FLOW_VARIANT=final RUN_SCRIPT=$(CURDIR)/flow/eco_constant_slew.tcl ECO_ROUND_START=../eco/6_final.odb \
+	    ECO_START_SDC=../eco/6_final.sdc RUN_LOG_NAME_STEM=5_eco_constant_slew run
+	$(FLOW) FLOW_VARIANT=final do-finish do-gds
 
 # layout picture for the README
 doc/layout.png: $(LAYOUT_RESULTS)/6_final.gds scripts/layout_picture.tcl

@@ -7,8 +7,8 @@ related_clocks = [["scan_clk_0", "scan_clk_1"], ["scan_clk_0", "scan_clk_2"], ["
 # the layout of make eco, as in the block's configuration; only the DRC decks differ
 [files]
 synth = "build/synth/hawkfish_dsc.v"
-def = "build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/hawkfish_dsc/eco/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/hawkfish_dsc/final/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/hawkfish_dsc/final/6_final.gds"
 
 [[mode]]
 name = "func"
