@@ -29,8 +29,8 @@ PLACE_FILES = flow/config.mk flow/placement.tcl flow/cell_regions.tcl flow/first
 CTS_FILES = flow/config.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl $(SDC_FILES)
 ROUTE_FILES = flow/config.mk flow/routing_layers.tcl flow/global_route_report.tcl flow/detailed_route_report.tcl \
     flow/decap.tcl flow/decap_regions.tcl tools/tools.mk tools/clock_trunk_layers.tcl
-FINAL_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/extract.tcl flow/eco_constant_slew.tcl tools/tools.mk \
-    $(SDC_FILES)
+FINAL_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/extract.tcl flow/eco_constant_slew.tcl flow/eco_route_again.tcl \
+    tools/tools.mk $(SDC_FILES)
 ECO_FILES = flow/config.mk flow/eco.mk flow/eco_steps.tcl flow/extract.tcl flow/eco_test_modes.tcl flow/eco.tcl \
     flow/eco_electrical.tcl flow/eco_test_electrical.tcl tools/tools.mk $(SDC_FILES)
 
@@ -134,6 +134,7 @@ $(FINAL_RESULTS)/6_final.gds: $(STAMPS)/final
 	mkdir -p $(FINAL_RESULTS)
 	$(FLOW) FLOW_VARIANT=final RUN_SCRIPT=$(CURDIR)/flow/eco_constant_slew.tcl ECO_ROUND_START=../eco/6_final.odb \
 	    ECO_START_SDC=../eco/6_final.sdc RUN_LOG_NAME_STEM=5_eco_constant_slew run
+	$(FLOW) FLOW_VARIANT=final RUN_SCRIPT=$(CURDIR)/flow/eco_route_again.tcl RUN_LOG_NAME_STEM=5_eco_route_again run
 	$(FLOW) FLOW_VARIANT=final do-finish do-gds
 
 # layout picture for the README

@@ -55,16 +55,6 @@ puts "eco: [dict size $::eco_resized] buffers and inverters of the test_mode tre
 report_state resized
 place_and_route_changes
 
-# On run 45's layout the incremental detailed route left both rerouted test_mode nets open at a far
-# pin, and a second detailed route over the whole layout closed them.
-set markers [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $markers]]
-close $markers
-if {$violations} {
-    puts "eco: $violations markers after rerouting, detailed route again"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-}
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 extract $::env(RESULTS_DIR)/5_eco_constant_slew.spef
@@ -72,5 +62,5 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5
 puts "eco after: [sta::max_slew_violation_count] slew violations with test_mode free"
 set_case_analysis 0 [get_ports test_mode]
 report_state after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_eco_constant_slew.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_constant_slew.sdc
