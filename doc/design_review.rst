@@ -49,7 +49,7 @@ R9    An error on line 0 or 1 conceals from         medium    Valid bit per ring
                                                               one.
 R10   The outline held 1.9 mm2 of cells at 62%,     high      Outline from the placed cell area after   runs 1 and 10: 6.363 mm2,           closed
       but scan, tree and repair bring it to about             scan and repair at 62%, halos 5 and 10    corridors 62.6 to 63.6%
-      2.5 mm2.                                                um, checked against 7 mm2 at first
+      2.5 mm2.                                                um, checked against 7 mm2 at first        run 45: 6.763 mm2, 63.7%
                                                               synthesis.
 R11   Ports timed against one stagger clock fail    high      Each port is timed against the group      run 17: shift and capture setup     closed
       by about 7.5 ns where one side's registers              that holds its register; one interface    and hold met on every port, the
