@@ -596,8 +596,8 @@ core clock net of its group.
 Floorplan
 ---------
 
-The block is a rectangle of 3528.80 by 1803.06 um (6.363 mm2, 1.96:1) with
-its long side east-west. The line buffers' pins are all on one long edge, so
+The block is a rectangle of 3528.80 by 1916.46 um (6.763 mm2, 1.84:1) with
+its long side east-west, within the chip's allowance of 7 mm2. The line buffers' pins are all on one long edge, so
 every buffer faces its slice's corridor by R0 (pins down) or MX (pins up).
 
 ::
@@ -630,39 +630,34 @@ wire on the line-buffer nets, and was not taken.
 
 The outline follows from the placed cell area. Each region's synthesis area
 with scan flops, plus 4% for repair (3.6% was measured on the four-slice run),
-is divided by 0.62:
+is divided by 0.62 (run 45):
 
 ================  ===============  ==================
 region            placed estimate  free area at 62%
 ================  ===============  ==================
-slice 0           693,101 um2      1,117,905 um2
-slice 1           688,507 um2      1,110,495 um2
-slice 2           689,354 um2      1,111,861 um2
-centre logic      133,096 um2      214,671 um2
-link and router   28,384 um2       45,780 um2
-pixel side        20,257 um2       32,672 um2
+slice 0           768,078 um2      1,238,836 um2
+slice 1           761,880 um2      1,228,838 um2
+slice 2           763,846 um2      1,232,010 um2
+centre logic      165,797 um2      267,415 um2
+link and router   28,207 um2       45,494 um2
+pixel side        31,779 um2       51,256 um2
 ================  ===============  ==================
 
 A corridor half is 1588.96 um wide (two line buffers of 794.48 um with their
-halos), so corridor A is (1,117,905 + 108,329) / 1588.96 = 774.90 um high, the
-second term being a rate buffer with its halos. Corridor B spans 3368.0 um
-and is (1,111,861 + 108,329) / 3368.0 = 362.88 um high. The centre channel's
-logic needs 154 um and its routing sets 190.08 um, the west channel is
-80.16 um and the east channel 40.32 um, both set by routing. The core is
-3488.48 by 1757.70 um inside margins of 20.16 um (x) and 22.68 um (y). The
-placed utilization came to 60.2% overall and 62.6 to 63.6% in the corridors
-(runs, run 10).
-
-The outline stays at this size after RTL freeze. The present RTL places about
-10% more in each slice (slice 0 768,078 um2), so the outline script sizes the
-corridors at the lowest utilization, in steps of 0.1%, whose die fits the
-frozen area of 6,365,000 um2. That is 68.6%, which gives the corridors above.
+halos), so corridor A is (1,238,836 + 108,329) / 1588.96 = 847.8 um high,
+850.50 um on the row grid, the second term being a rate buffer with its halos.
+Corridor B spans 3368.0 um and is (1,232,010 + 108,329) / 3368.0 = 398.0 um
+high, 400.68 um on the row grid. The centre channel's logic needs 184 um and
+its routing sets 190.08 um, the west channel is 80.16 um and the east channel
+40.32 um, both set by routing. The core is 3488.48 by 1871.10 um inside
+margins of 20.16 um (x) and 22.68 um (y). Should the die exceed the chip's
+allowance, the outline script raises the utilization in steps of 0.1% until
+it fits.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 51d8af1, and the outline above at the layout of
-run 10. After the freeze an RTL change needs a reason from a report, a review
+The RTL was frozen at commit 51d8af1. After the freeze an RTL change needs a reason from a report, a review
 or a failing test, named in its commit message.
 
 Power grid
@@ -678,7 +673,13 @@ Static drop is limited to 2% per rail at 1.25 times the heavier of two loads,
 the three slices decoding a high-entropy picture at full rate or shift with
 every chain toggling each cycle, which is 1.6% at the workload's own power.
 Horizontal spreading on Metal5 is the weak direction, so the Metal5 straps are
-wide (2.6 um) and dense (22.68 um pitch).
+wide (2.6 um) and dense (15.12 um pitch). Near the taps the Metal1 rails carry
+part of that sideways current in parallel with Metal5, so there a Metal5 strap
+fills every gap between rails, over 151.2 um around the centre tap and 75.6 um
+along the north and south core edges. The ring's Metal5 sides are 7 um wide and
+its TopMetal1 sides 5 um. The corner taps are 5 by 5 um and the centre taps
+6 by 15.12 um along their straps. Every grid segment and via array must stay
+within the technology LEF's current limits at 1.25 times the heavier load.
 
 Clock trees
 -----------
