@@ -23,9 +23,12 @@ has stepped its ring until the picture's last line holds the output role (so
 back-to-back pictures leave the stripes idle for 1.3 to 1.5 line times at each
 boundary), a core reset stops each stripe on a ``pixel_clk`` edge within 4
 cycles, and ``link_ready`` also falls while a flagged word would fail a third
-chunk of its column. Release 1.2 is laid out anew within the outline fixed at
-RTL freeze, with the same pins and supply taps, so a top keeps its floorplan
-but must take the new views, routed netlist and parasitics.
+chunk of its column.
+
+Release 1.3 keeps release 1.2's RTL in a new layout. The die is 3528.80 by
+1916.46 um, 113.40 um taller than before, so the pins of the west and east
+edges, the north edge's pins and the supply taps move. A top must take the new
+LEF, views, routed netlist and parasitics, and place the block again.
 
 Views
 -----
@@ -205,31 +208,28 @@ Power
 -----
 
 The block's supply pins are on TopMetal1 at five places per rail, the four
-corners of the core and its centre, where the chip's TopMetal2 grid must
-connect. The static drop limit of the block is 1.6% of the supply at its own
-workload's power, which is 2% at 1.25 times the heavier load. The chip's own
-grid drop comes on top of this. The block's own share, with the chip's
-grid taken as ideal at the five taps: 1.26% on VDD and 1.33% on VSS at the
-functional workload's 187.89 mW, and 1.28% and 1.35% at the shift workload's
-178.63 mW (sign-off run 44 on release 1.2's layout, and ``make shift-ir`` on
-it), against the block's limit of 1.6%. The supply taps' places are in the
-integration tables.
+corners of the core (5 by 5 um) and its centre (6 by 15.12 um along the
+strap), where the chip's TopMetal2 grid must connect. The static drop limit of
+the block is 1.6% of the supply at its own workload's power, which is 2% at
+1.25 times the heavier load. The chip's own grid drop comes on top of this.
+The block's own share, with the chip's grid taken as ideal at the five taps:
+1.01% on VDD and 1.03% on VSS at the functional workload's 187.94 mW, and
+1.01% and 1.06% at the shift workload's 180.44 mW (sign-off run 49 on release
+1.3's layout, and ``make shift-ir`` on it), against the block's limit of 1.6%. The supply taps' places
+are in the integration tables.
 
 ``make current-density`` holds every grid segment and via array of both rails
 to the technology LEF's current density limits at 1.25 times the load. On
-release 1.2's layout (run 44's currents, 187.89 mW) the worst TopMetal1 tap is
-at 45% of its limit and the TopVia1 arrays under the taps at 36%, but the check
-fails: VSS Metal1 segments at cell pin fingers between the centre VSS tap and
-the clock leaf buffers beside it reach 112.2% in the functional workload and
-121.9% in shift, and the VSS ring's Metal5 beside the north-east VSS tap
-100.7%. The miss stands in ``signoff/pending``; the grid is release 1.1's,
-which carried 167.95 mW. The grid solver gives each cell supply pin a node of its own, tied to
-every shape of the pin, and writes no current for those ties, so where two
-cells' pin fingers overlap across a rail its Metal1 segments carry a row
-current (up to 122% there) that leaves its nodes out of balance. Those
-segments are judged on the rail's current between its via stacks, computed from
-the solver's voltages and the rail's resistance (at most 22%), and the check
-passes (run record "Current density at the cells' pin fingers"). The chip's grid sees none of them.
+release 1.3's layout (run 49's currents) the worst segment is a VSS Metal1
+segment beside the south-east tap, at 96.2% of its limit in the functional
+workload and 89.8% in shift. The grid solver gives each cell
+supply pin a node of its own, tied to every shape of the pin, and writes no
+current for those ties, so where two cells' pin fingers overlap across a rail
+its Metal1 segments carry a row current that leaves its nodes out of balance.
+Those segments are judged on the rail's current between its via stacks,
+computed from the solver's voltages and the rail's resistance (run record
+"Current density at the cells' pin fingers"). The chip's grid sees none of
+them.
 
 What the abstract leaves out
 ----------------------------

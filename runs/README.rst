@@ -25,7 +25,12 @@ with the kit's extra rules on release 1.1's layout. Runs 36 to 41 are the base
 flow with its ECO rounds on release 1.1's RTL (36, 37) and on release 1.2's
 (38 to 43), whose figures are the flow's own after its last ECO round (run 42
 stopped in its second functional round, with that round's repaired figures),
-and run 44 the whole sign-off run on the layout of run 43. Their WNS is the worst over
+and run 44 the whole sign-off run on the layout of run 43. Runs 45 to 47 are
+the same flow on the 62% outline with release 1.3's grid (run 47 stopped in
+detailed routing, with its global-route estimate and overflow; the overflow
+of runs 45 and 46 is their second functional round's), run 48 the whole sign-off
+run on the layout of run 45 with ``--record``, and run 49 the release run of
+release 1.3 from a clean clone. Their WNS is the worst over
 all modes at the slow corner, their TNS that of the functional mode and their
 hold the worst at any corner. A record of each run that decided something
 stands beside this table.
@@ -77,6 +82,11 @@ run  date        slices  stage                  WNS (ns)  TNS (ns)  hold (ns)  o
 42   2026-12-26  3       ECO (stopped)          -0.210    -0.360    +0.018     n/r       n/r    6.363      release_1_2.rst
 43   2026-12-26  3       ECO (base flow)        +0.046    0         +0.003     n/r       0      6.363      release_1_2.rst
 44   2026-12-26  3       sign-off (PASS)        +0.290    0         +0.052     143       0      6.363      release_1_2.rst
+45   2026-12-26  3       ECO (base flow)        -0.192    -4.466    -0.026     4         0      6.763      release_1_3.rst
+46   2026-12-26  3       ECO (base flow)        +0.281    0         +0.028     57        0      6.763      release_1_3.rst
+47   2026-12-26  3       route (stopped)        -0.142    -1.540    +0.100     1152      n/r    6.763      release_1_3.rst
+48   2026-12-26  3       sign-off (FAIL)        +0.043    0         +0.055     4         0      6.763      release_1_3.rst
+49   2026-12-27  3       sign-off (PASS)        +0.063    0         +0.055     4         0      6.763      release_1_3.rst
 ===  ==========  ======  =====================  ========  ========  =========  ========  =====  =========  ==============================
 
 ``runs/signoff.csv`` is written by the sign-off command itself (``signoff run
@@ -86,7 +96,7 @@ branch ``global-route-straps`` and its record never reached main. Run 23
 renewed every figure, and the release runs 24 and 26 compared against it and
 passed. Run 32, on release 1.1's layout, renewed every figure and added the
 bench's liveness share. Run 44, on release 1.2's layout, renewed every
-figure.
+figure, and so did run 49, on release 1.3's.
 
 ``timing_release_1_0.rst`` lists the 10 worst hold and setup endpoints of
 each mode on the release layout, and ``timing_and_ir_run21.rst`` those of the
